@@ -1,0 +1,35 @@
+// Interrupt take and return. The restore count advances in every cycle outside a handler, so a
+// held result is stored with the count at which it must re-enter its chain. Because the count
+// stands still inside a handler, a result keeps its distance to its landing across a second take.
+
+module veu_interrupt (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       int_take,
+  input  logic       int_return,
+  output logic       take,
+  output logic [2:0] restore_count,
+  output logic       error
+);
+
+  logic handler_active;
+  logic resume;
+
+  // accepted requests
+  assign take = rst_n & int_take & ~int_return & ~handler_active;
+  assign resume = rst_n & int_return & ~int_take & handler_active;
+
+  // ignored requests
+  assign error = rst_n & ((int_take & int_return) | (int_take & handler_active) | (int_return & ~handler_active));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handler_active <= 1'b0;
+      restore_count <= 3'd0;
+    end else begin
+      handler_active <= handler_active ^ (take | resume);
+      restore_count <= restore_count + {2'b00, ~handler_active};
+    end
+  end
+
+endmodule
