@@ -1,0 +1,109 @@
+==========================
+Drumlin-VEU design review
+==========================
+
+Before design work the plan was checked against concrete cases worked step by step through it:
+ordinary operation, limits, errors and mode changes, and the budgets across edges and corners. Each
+row below is a case that broke the plan as first written, with the fix now in the specification and
+the test or run that covers it. Rows A1 to A6 came up later, when the port behaviour was written out
+in full, and were handled the same way.
+
+===  ==========================================  ========  ================================  ======================
+Row  Failing case                                Severity  Fix                               Covered by
+===  ==========================================  ========  ================================  ======================
+O1   A bundle has a convert and an FMA, both     medium    A younger landing in or before    case replay
+     writing r1. During t+7 the convert is in              an entry's write cycle cancels    ``collide`` (one
+     C4 and the FMA in C1, and both write at               the entry's write. A legal        bundle with every unit
+     its end. Neither the cancel rule nor the              schedule sets no flag.            writing r1, every read
+     tie rule applied, so r1 could keep the                                                  checked), ``bypass``
+     convert's value.
+O2   An FMA at t and an add at t+2 both write    low       The later-issued op wins a tie,   case replay
+     r1 and both land at t+5. Neither cancelled            the permute input wins against a  ``collide`` (every
+     the other, so r1 changed again in t+10                unit, the loser is never          pair of units tying on
+     with no landing, and the scoreboard and               written, and ``write_collision``  one register)
+     the file disagreed.                                   is set. The model does the same.
+O3   A slice running load and store every other  low       The bench prints                  case replay
+     cycle still reaches the full-rate total of            ``slot_rate_permille``, the       ``workload``
+     lane operations.                                      least of the five slots' checked
+                                                           ops per 1,000 steady cycles, and
+                                                           the limits hold it at 1,000 or
+                                                           more.
+L1   Dense FMAs, a take at T, a return at T2     high      A take drains again only the      case replay
+     and a take at T2+1. Draining every pending            re-injections with T2+d > T3,     ``interrupt`` (takes 1
+     re-injection gave five FMA entries against            with the offset T2+d-T3. One      to 4 cycles after a
+     four, one of them at offset 0.                        with T2+d = T3 lands. Offsets     return, register state
+                                                           stay 1 to L-1 and nine entries    compared bit for bit)
+                                                           suffice.
+L2   With toggle handshakes, a ring reset alone  high      Four-phase level handshakes that  the reset runs
+     after an odd number of UPDATEs made the               reset to idle on both sides.
+     core apply the holding register's reset               Each reset reaches the other
+     value, which changed the scale with no                domain through a synchronizer,
+     UPDATE sent. After a ring reset, CAPTURE              the core sends its status again
+     returned cleared flags while the core's               after a ring reset, and the fate
+     were set.                                             of every transfer at each reset
+                                                           is specified.
+L3   ``rst_n`` falls in cycle R while the        medium    The queue takes a reset delayed   case replay ``reset``
+     registered ``dma_req_ready`` is still 1,              by one register while the ready   (a DMA request in
+     so a DMA write is accepted in R and lost              flop takes ``rst_n``. A request   every cycle around the
+     at the same edge. Masking ready needs 640             accepted in the first reset       reset edge), the reset
+     + 520 + 35 ps, more than a cycle.                     cycle is discarded and gets no    runs
+                                                           response.
+L4   An UPDATE clears a flag in ring cycle k,    medium    For 12 ring cycles after an       the ring run (CAPTURE
+     but the clear reaches the ring side's copy            accepted UPDATE the slice         at 11 cycles refused,
+     only at about k+4. A CAPTURE at k+1 still             refuses a CAPTURE or UPDATE       at 12 exact, a refused
+     reads the flag, and a second UPDATE at k+1            aimed at it, forwards a SHIFT     UPDATE)
+     comes before the first is acknowledged.               with data 0 and sets
+                                                           ``ring_overrun``.
+L5   Drain-store tags sit behind a gate enabled  low       Every gate over synchronously     case replay ``reset``
+     only by drain writes. A core reset during             reset flops has the reset in its  (reset during a
+     a handler never clocks them, and a later              enable.                           handler, then a new
+     return re-injects stale entries.                                                        take and return), the
+                                                                                             four-state simulation
+                                                                                             after reset
+B1   ``scan_out`` keeps the 640 ps output        medium    Every chain starts and ends in    the CI floorplan
+     budget in ``func``. After about 300 ps of             the control band, within 30 um    check, sign-off timing
+     clock insertion at SS and 118 ps of                   of its scan pins.                 at both corners
+     clock-to-QN only about 45 um of route is
+     left, and a chain ending in the memory
+     band misses by about 160 ps.
+B2   Slice k's west edge abuts slice k-1's east  medium    ``ring_clk`` and ``ring_rst_n``   the CI floorplan check
+     edge, which carries only ring outputs, so             are on the top edge, and only
+     nothing can drive a ``ring_clk`` or                   ring data crosses the long
+     ``ring_rst_n`` pin placed there.                      edges.
+B3   The SRAM view is typical only (0.7 V, 25    low       The SDC derates the SRAM by 1.45  sign-off timing at
+     C). Scaled by the kit's own SS/TT flop                late at SS and 0.70 early at FF.  both corners, with the
+     ratio of 1.38 to 1.48, clock to ``rd_out``            SRAM figures are marked as        load path in the SS
+     is 300 to 323 ps, not the 240 ps that a               estimates, and hold buffers at    report
+     10% derate gives. At FF the view's 50 ps              the SRAM inputs are expected.
+     hold plus 8 ps of uncertainty exceeds the
+     flops' clock-to-QN.
+A1   The ring could only return the last         high      CAPTURE and UPDATE carry a slice  the ring run (counts 0
+     slice's status, and an UPDATE could not               count in ``data[31:24]``, which   to 3)
+     address one slice.                                    each slice decrements. The slice
+                                                           that sees count 0 answers and
+                                                           forwards a SHIFT.
+A2   A DMA write had no completion, so a load    high      Every request, writes included,   case replay ``dma``
+     could read old data after the DMA engine              gets one response, in request
+     took the write as done.                               order. A load issued in or after
+                                                           the cycle of a write's response
+                                                           sees the write.
+A3   A core reset could end before the ring      medium    The core holds its reset          the reset runs
+     side saw it, so an abandoned UPDATE was               indication until the ring side
+     applied after the reset.                              acknowledges it. The ring side
+                                                           refuses CAPTURE and UPDATE aimed
+                                                           at the slice while it sees the
+                                                           reset and for 12 ring cycles
+                                                           after.
+A4   An add and a load of one bundle writing     low       The load wins and                 case replay
+     the same register land in the same cycle,             ``write_collision`` is set.       ``collide``
+     with no defined winner.
+A5   Ring pins on the abutting long edges were   medium    Each ``ring_out`` bit sits at     the CI floorplan check
+     not required to line up, so abutted slices            the same y, on the same layer
+     could leave ring bits open.                           and with the same width as its
+                                                           ``ring_in`` bit. The floorplan
+                                                           script places them so.
+A6   A result just below the smallest normal     medium    The flush decision is taken on    case replay ``units``,
+     had two readings. 0x3F7FFFFF * 0x00800000             the exact result before           the model's self-test
+     could give 0x00800000 (flush after                    rounding, for FP32 and FP16
+     rounding) or 0 (flush before).                        results.
+===  ==========================================  ========  ================================  ======================

@@ -1,0 +1,444 @@
+===============================
+Drumlin-VEU slice specification
+===============================
+
+Drumlin-VEU is one 64-bit slice of the vector execution cluster in a clustered VLIW DSP core for 5G
+baseband. The core places eight slices side by side to form its 512-bit vectors, and the SoC has 16
+cores. The slice is one flat hard macro, ``veu_slice``, on ASAP7. Its core clock ``clk`` runs at
+860.16 MHz, seven times the 122.88 MHz sample rate, and the SDC uses a period of 1162.5 ps, a little
+under the exact 1162.57 ps.
+
+The pipeline is exposed. The compiler schedules every result to a fixed cycle, and the core never
+stalls the slice but issues multi-cycle no-operations instead, much like the YHFT-D4 in "VLIW
+simultaneous multithreading DSP design", section 2.1.2. Every cycle the slice takes one decoded
+bundle from the core's dispatch stage, and it sustains two FMAs, two adds and two conversions (one of
+each per FP32 lane), a 64-bit load and a 64-bit store per cycle. What is seen at the ports and in
+the registers, with the outcome wherever requests meet, is specified in ``doc/interface.rst``.
+
+The slice has one parameter, ``LANES``, the number of FP32 lanes (1 or 2, where 1 would mean sixteen
+slices per core). Everything here is for ``LANES = 2``. We keep the macro flat because the loop that
+sets the frequency, from every result stage to every operand register, touches every unit. A
+partition edge would cut straight through it and put a port budget on the critical loop.
+
+Pipeline
+========
+
+A bundle presented at the ports in cycle t moves through the stages below. Every op of a bundle is
+in the same stage in the same cycle.
+
+=====  =======  ==========================================================================
+Stage  Cycle    Work
+=====  =======  ==========================================================================
+I      t        The bundle arrives 640 ps into the cycle and is registered in the issue
+                register at the top edge.
+S      t+1      The scoreboard gives each source field a registered one-hot select. Load
+                and store addresses are decoded to bank and row.
+R      t+2      The operand muxes (one-hot AND-OR over 16 register entries and 12 bypass
+                sources) load the operand registers. The SRAM inputs are registered.
+E      t+3 on   FMA E1 to E4 in t+3 to t+6, add E1 and E2 in t+3 and t+4, convert E1 in
+                t+3. Loads and stores access the SRAMs at the end of t+3.
+C               Result chains, one 64-bit register per stage.
+W      t+7      Common write stage. The register file is written at the end of t+7.
+=====  =======  ==========================================================================
+
+A result of latency L is visible to bundles issued at t+L or later, and bundles issued at t+1 to
+t+L-1 read the old value. Visible means that the result sits in its unit's first chain stage C1
+during the consumer's R stage, so C1 is loaded at the end of t+L+1. Each chain holds its result until
+W, so that every unit writes the file in the same stage.
+
+==================  ===  ==========================================  ============  ===========
+Source              L    C1 loaded at end of                         Chain stages  Writes from
+==================  ===  ==========================================  ============  ===========
+FMA                 5    t+6                                         C1            C1
+Add                 3    t+4                                         C1 to C3      C3
+Convert             2    t+3                                         C1 to C4      C4
+Load                3    t+4 (SRAM data out in t+4)                  C1 to C3      C3
+Permute input at p  0    P1 at end of p+1, after port register P0    P1            P1
+==================  ===  ==========================================  ============  ===========
+
+That gives 11 chain stages plus P1, which are the 12 bypass sources. The front stages I and S are
+shared by producer and consumer, so they cost no latency.
+
+Writes happen in issue order while results become visible in latency order. A chain entry whose
+register gets a younger landing in or before its own write cycle therefore has its write cancelled,
+and the file always ends up with the newest landed value. Two landings on one register in the same
+cycle are a tie. Ties are resolved by a fixed priority and set the sticky flag ``write_collision``,
+while a legal schedule sets no flag.
+
+Scoreboard and bypass
+=====================
+
+Every chain position carries a live bit and the destination register of its result. Small tag pipes
+carry each op's destination from R to the stage before C1, so the landings at the next edge are known
+a cycle ahead. In the S stage each source field is compared with the next state of the chain tags.
+The match gives a one-hot select of the chain position (or P1) that will hold the register during the
+R stage, or of the register-file entry when no live entry matches. A younger landing kills every older
+live entry for its register, so at most one entry matches. The select is registered next to the
+operand muxes, and the R stage holds only the AND-OR.
+
+We considered the count-down tracking of "Research on instruction issue mechanisms of embedded
+processors based on resource reuse" (Zhejiang University master's thesis), section 2.3.1, where each
+in-flight result carries a counter of its remaining cycles and the counter with the stage information
+chooses the bypass path. With fixed latencies and chains that shift every cycle, a result's position
+in its chain is exactly its count, so the tag match chooses the same source in every cycle. It needs
+no counters beside the chain itself, and cancelled entries and re-injected results need no extra
+state.
+
+The loop from a chain register along the column to an operand register sets the frequency. It takes
+no timing exception, and the SDC groups it as path group ``bypass`` (chain and P1 registers to
+operand registers). Lanes never mix, so each lane has its own 32-bit bypass network in its own half
+of the column. Each lane has eight operand registers, for FMA a, b and c, add a and b, convert,
+store data and permute send. The FMA operand registers feed the Booth encoders directly.
+
+Units
+=====
+
+Each unit is two FP32 lanes wide. Arithmetic is IEEE binary32 with round to nearest even, subnormal
+inputs and results (FP16 too) flushed to zero and the default NaN. Conversions round to nearest even
+and saturate. Every lane result carries five exception flags, which are ORed into the sticky status.
+The exact rules are in the interface specification.
+
+=======  ==========================================  ==========================================
+Unit     Operations                                  Stages
+=======  ==========================================  ==========================================
+FMA      a*b+c with either sign on the product and   E1 Booth encode and tree, addend alignment.
+         on the addend, or the product alone with    E2 end of the tree and 3:2 with the
+         either sign, rounded once                   addend. E3 carry-propagate add and
+                                                     leading-zero anticipation. E4 normalize,
+                                                     round and special cases.
+Add      add, subtract, min, max, compares           E1 compare, swap and align. E2 add,
+                                                     normalize and round.
+Convert  FP32 to and from 16-bit fixed point scaled  E1
+         by 2^scale, FP32 to and from FP16
+=======  ==========================================  ==========================================
+
+Register file
+=============
+
+The file holds 16 registers of 64 bits in two banks. Bank i holds lane i of every register, so each
+bank sits with its lane. It is built from flip-flops with one clock gate per register, and its reads
+are part of the R-stage AND-OR. Seven of the eight operand muxes are the file's seven read ports
+(FMA 3, add 2, convert 1, store 1), and the permute send has the eighth, so one bundle can carry both
+a store and a permute send. There are five write ports (FMA, add, convert, load and
+permute input), and the file resets to zero.
+
+Memories, load/store and DMA
+============================
+
+Four ``fakeram_256x64`` macros behind the wrapper ``veu_sram_bank`` hold the slice's 8 KB share of the
+core's vector data memory, 1,024 words of 64 bits. The word address is 10 bits, with the bank in
+``addr[9:8]`` and the row in ``addr[7:0]``, so that the compiler and the DMA can ping-pong whole
+banks. Loads and stores both access the SRAM at the end of t+3, so memory order is issue order. A
+load and a store of one bundle in one bank are a scheduling error. The load is performed, the store
+is dropped and ``bank_conflict`` is set.
+
+DMA requests wait in an in-order queue of four entries with a registered ``dma_req_ready``. The queue
+head takes its bank only in a cycle in which no load or store of the slice accesses it, so the slice
+never waits for the DMA, and a slice access and a DMA access never meet on a bank. Every request,
+writes included, gets exactly one response, in request order, so the DMA engine knows when a write
+has reached the SRAM.
+
+Interrupt drain and restore
+===========================
+
+``int_take`` in cycle T means that bundle T and those after it belong to the handler. An op issued at
+t with t+L > T is in flight. When its result reaches C1 it goes into the drain store instead of
+becoming visible, tagged with its unit, destination and offset d = t+L-T (1 to L-1). Results that
+are already visible keep shifting and are written as usual, loads and stores in flight still access
+memory, and permute sends complete. ``int_return`` in cycle T2 means that bundle T2 continues the
+interrupted stream. Each drained result is re-injected into its unit's C1 so that it becomes visible
+to the bundle issued at T2+d, exactly as it would have been to bundle T+d.
+
+A unit has at most one in-flight result per offset, so the drain store has nine 64-bit entries (FMA 4,
+add 2, convert 1, load 2). A take at T3 soon after a return drains again only the re-injections that
+would become visible after it (T2+d > T3), with the new offset T2+d-T3. A re-injection with T2+d = T3
+has landed and goes ahead, so no offset is ever 0 and nine entries stay enough. Results on
+``prm_in_*`` are never drained, since the core's permute unit holds its own. The core guarantees that
+every handler op has landed by T2, that no second take comes before the return, and that take and
+return never come in one cycle. The interface specification gives the outcome when a guarantee is
+broken.
+
+Ring, configuration and status
+==============================
+
+Configuration and status sit on a 32-bit daisy-chained ring on ``ring_clk`` (100 MHz, asynchronous to
+``clk``). The ring enters on the west edge from one neighbouring slice and leaves on the east edge to
+the other, through one ring register per slice. CAPTURE and UPDATE carry a slice count in
+``data[31:24]``, which every slice decrements. The slice that sees count 0 answers and forwards a
+SHIFT, so a ring controller can read or write any single slice.
+
+Configuration (the 5-bit fixed-point scale) and status (eight sticky flags) live in the core domain
+in ``veu_config_status``, and the ring register in ``veu_ring_node``. They cross in both directions by
+four-phase level handshakes through two-flop synchronizers behind the wrapper ``veu_sync``. The core
+sends its status word over and over, each time sampled afresh, and the ring side answers CAPTURE from
+its last copy. An UPDATE is held behind a level request until the core acknowledges it, and the core
+applies it whole in one cycle. Both sides reset to idle, so a reset can withdraw a request but never
+create one. The ring cannot stall, so the ring side refuses operations that target the slice for 12
+ring cycles after an accepted UPDATE, which is longer than the handshake round trip, and records the
+refusal in ``ring_overrun``.
+
+Clocks, resets and modes
+========================
+
+==============  ======  ==================================================================
+Name            Kind    Notes
+==============  ======  ==================================================================
+``clk``         clock   1162.5 ps in ``func``, 10 ns in ``shift``. Setup uncertainty 35 ps,
+                        hold 8 ps.
+``ring_clk``    clock   10 ns in both modes. Setup uncertainty 300 ps, hold 8 ps.
+``rst_n``       reset   Core domain, active low, synchronous to ``clk``.
+``ring_rst_n``  reset   Ring domain, active low, synchronous to ``ring_clk``.
+``func``        mode    ``scan_en`` = 0.
+``shift``       mode    ``scan_en`` = 1, both clocks at 100 MHz.
+==============  ======  ==================================================================
+
+Timing holds at SS (0.63 V, 100 C) with OCV and at FF. The only timing exceptions are on the
+crossings between ``clk`` and ``ring_clk``. Every crossing passes a synchronizer or is held stable by a
+handshake, so each direction keeps a maximum delay of one core period, counted without clock latency,
+and has no hold check, since the two clocks have no phase relation.
+
+Resets are synchronous because the ASAP7 scan flops have no asynchronous reset. Each domain's reset
+reaches the other through a synchronizer.
+
+A core reset (``rst_n`` low) returns the core domain to idle. The 16 registers read zero,
+every in-flight op, drained result and pending permute send is discarded, the handler state, flags and
+scale return to zero and the DMA queue is emptied. The SRAM contents are kept. The ring keeps passing
+words, but the ring side refuses every operation that targets the slice while it sees the core in
+reset and for 12 ring cycles after, so an UPDATE in flight is never applied after the reset. The core holds its reset
+indication until the ring side acknowledges it, so even a one-cycle reset is seen.
+
+A ring reset (``ring_rst_n`` low) clears the ring register, its outputs, ``ring_overrun`` and the
+refusal guard. The core domain is not affected. Bundles, DMA and permute traffic go on, and the
+configuration and flags keep their values. The core sends its status again once the ring side runs,
+so CAPTURE is exact again 12 ring cycles after the ring reset ends.
+
+Transfers in flight when a reset starts end as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Transfer
+     - Core reset
+     - Ring reset
+   * - Op of the bundle stream
+     - Discarded, except a store whose access cycle is the first reset cycle or earlier
+     - Not affected
+   * - Drained result
+     - Discarded
+     - Not affected
+   * - Permute send
+     - Presented if due in the first reset cycle, otherwise discarded
+     - Not affected
+   * - DMA request in the queue, or accepted in the first reset cycle
+     - Discarded, with no access and no response
+     - Not affected
+   * - DMA access already granted
+     - Performed. Its response is suppressed if ``rst_n`` is low in any cycle from the grant to
+       the response.
+     - Not affected
+   * - UPDATE on its way to the core
+     - Never applied after the reset
+     - Applied whole or not at all
+   * - Status word on its way to the ring
+     - Sent again after the reset
+     - The ring-side copy is cleared and the core sends a new one
+
+No port accepts a transfer while the logic behind it is in reset. Bundles, ``int_*`` and ``prm_in_*``
+are ignored while ``rst_n`` is low, ring operations are ignored while ``ring_rst_n`` is low, and ring
+operations that target the slice are refused while its core domain is in reset. The one exception is
+the first cycle of a core reset at the DMA port. ``dma_req_ready`` is a register, and masking it with
+``rst_n`` would need 640 ps in plus 520 ps out plus 35 ps of uncertainty, more than a cycle. So the
+queue takes a copy of the reset delayed by one register while the ready flop takes ``rst_n`` itself,
+and a request accepted in the first reset cycle is discarded without a response. The DMA engine sees
+the same reset and must treat such a request as lost.
+
+Scan and clock gating
+=====================
+
+Every flop is on a scan chain. Eight core chains run on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
+and one ring chain on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``). No chain mixes clocks, and no
+chain ends on a synchronizer's first stage. The scan pins keep the 640 ps top-edge budget in
+``func``, so every chain starts and ends in the control band within 30 um of its pins. After synthesis
+our own odb script swaps the flops to SDFH and stitches the chains by placement. SDFH has only QN, so
+the chains invert at every stage. ``scan_out`` is tied low in the RTL until then.
+
+Clock gates are ICG cells behind the wrapper ``veu_clock_gate``, with ``scan_en`` as their test
+enable. They sit at every pipeline-stage valid, every operand register, every register of the file,
+the drain store and the DMA queue. A gate over synchronously reset flops has the reset in its enable,
+so a reset reaches them whatever the gate's function enable is.
+
+Floorplan
+=========
+
+The outline is four times taller than wide, because neighbouring slices abut both long edges. The
+bands follow the data flow from dispatch at the top to memory, DMA and permute at the bottom.
+
+==========  ========  ==========================================================================
+Band        Height    Contents
+==========  ========  ==========================================================================
+Control     ~30 um    Issue register, scoreboard and select registers, interrupt control, scan
+                      chain ends and the top-edge pins. Ring logic sits at both long edges
+                      beside it.
+Execution   ~140 um   Lane 0 in the west half, lane 1 in the east half. In each half the FMA
+                      lane is at the top, the register bank, operand muxes, operand registers
+                      and chains in the middle, and the add and convert lanes below. Store
+                      data, permute send and the load chain sit on the centre line, since they
+                      carry both lanes.
+Memory      ~90 um    Two SRAMs stacked flush against each long edge, pins facing the centre
+                      (the west pair mirrored). Load/store, DMA and the permute edge registers
+                      sit in the channel between them, above the bottom-edge pins.
+==========  ========  ==========================================================================
+
+The top edge carries the bundle, interrupt, scan, clock and reset pins, and the bottom edge the DMA
+and permute pins. ``ring_in_*`` are on the west edge and ``ring_out_*`` on the east edge, near the top,
+and each ``ring_out`` bit sits at the same y, on the same layer and with the same width as its
+``ring_in`` bit, so that abutted slices connect. ``ring_clk`` and ``ring_rst_n`` come from the top edge,
+because only ring data can pass between abutted slices.
+
+The power grid has M1 and M2 rails, straps on M5, M6 and M7, and an M8/M9 mesh with the supply pins
+on M9. The SRAM supply bars are reached by the M5 straps that pass over them. Signals route on M1 to
+M7.
+
+The clock enters at the top edge and runs down a centre trunk, which branches into each band. The
+SRAM clock pins hang on the register tree rather than on a tree of their own, so the SRAMs and the
+load registers share insertion delay. ``ring_clk`` feeds only the ring logic at the long edges.
+
+Sizes and margins
+=================
+
+Each SRAM is 16.72 by 42 um, 702.2 um\ :sup:`2`, so the four take 2,809 um\ :sup:`2`. The 50,000
+cells of the size table below come to about 5,500 um\ :sup:`2` by our estimate, and at 48% starting
+utilization the core needs (5,500 + 2,809) / 0.48 = 17,310 um\ :sup:`2`, which at an aspect of 4:1
+is about 66 by 263 um. The floorplan script repeats this from the synthesized cell area, taps
+included, and rounds the width up to a multiple of 0.27 um so that the height is a whole number of
+rows. A lane half is about 33 um wide. The two SRAMs on each side stack to 84 um, which with the
+keep-out sets the memory band at about 90 um, and they leave a channel of about 32 um between them.
+The execution band holds about four fifths of the cells (FMA, file, muxes, add, convert and chains),
+which at 48% needs about 140 um of height, and the control band takes the rest.
+
+The port budgets leave the following inside the slice. An output path has to fit the clock insertion
+delay, about 300 ps at SS until the tree is built, and about 118 ps of clock-to-QN into what remains.
+
+=====================  ================  ===============================================
+Ports                  External delay    Left inside the slice
+=====================  ================  ===============================================
+Top edge in ``func``   640 ps            1162.5 - 35 - 640 = 487.5 ps. A ``scan_out`` path
+                                         keeps about 70 ps of route (about 45 um), so chain
+                                         ends stay within 30 um of the pins.
+Bottom edge            520 ps in, out    607.5 ps. An output keeps about 190 ps of route,
+                                         so the edge registers sit just above the pins.
+Long edges             5 ns of 10 ns     4.7 ns after the 300 ps ring uncertainty.
+Others in ``shift``    4 ns of 10 ns     5.965 ns on ``clk``, 5.7 ns on ``ring_clk``.
+=====================  ================  ===============================================
+
+The bypass loop has 1162.5 - 35 = 1127.5 ps at SS. The kit's SS tables give about 70 to 110 ps of
+clock-to-QN for the chain register and 20 to 35 ps of setup for the operand register. The one-hot
+AND-OR over 28 inputs is three gate levels of about 40 to 80 ps each (AO222 and OR4 at 20 to 80 ps of
+input slew). That leaves about 740 ps in the worst case for wire, repeaters and skew over a route of
+at most about 100 um within one lane half. These figures are planning estimates. The sign-off report
+of path group ``bypass`` at SS gives the measured slack.
+
+The kit's SRAM Liberty is typical only (0.7 V, 25 C), and the kit's own flops (DFFHQNx1 at light
+load) slow by 1.4 to 1.5 times from TT to SS and speed up to about 0.7 times at FF. The SDC
+therefore derates the SRAM by 1.45 late at SS and 0.70 early at FF, and by 10% the other way at each
+corner. Clock to ``rd_out`` becomes about 316 ps at SS (218 ps typical), which leaves about 810 ps
+from the SRAM to the load chain's C1. At FF the view's 50 ps hold plus 8 ps of uncertainty exceeds the
+flops' clock-to-QN of about 34 ps, so the SRAM inputs get hold buffers. Every figure that rests on the
+SRAM view, load path and SRAM hold included, is an estimate.
+
+Static IR drop is limited to 3% per rail, about 19 mV at 0.63 V, counting each SRAM as 2 mW. At most
+35% of the cells may be SLVT, while LVT is unrestricted. The sign-off limits cap the cell count at
+100,000.
+
+Size
+====
+
+The cell counts below are planning estimates. They stay estimates until synthesis, and the first
+synthesis count is recorded in the run records.
+
+===============================  ======================================
+Part                             Cells (estimate)
+===============================  ======================================
+FMA, two lanes                   13,000
+Register file                    10,000
+Operand muxes and bypass         9,000
+Add, two lanes                   2,500
+Convert, two lanes               1,200
+Chains, scoreboard, drain store  4,500
+Load/store, DMA, issue, ring     3,600
+Buffers, clock gates, scan       6,000
+Total                            about 50,000, with about 5,200 flops
+===============================  ======================================
+
+Verification
+============
+
+The reference model in ``model/`` is a Python program. ``veu_fp.py`` is bit-exact for every operation,
+``veu_model.py`` is cycle-exact at the ports (landings, ties, interrupts, memory, DMA, reset and
+flags), and ``test_fp.py`` is its self-test, including the underflow-before-rounding rule.
+``gen_cases.py`` runs the model cycle by cycle and writes the cases that the testbench replays, since
+the bench takes no DPI. The cases are committed in ``tests/cases`` together with their generator.
+
+Each case is a pair of text files, ``NAME.stim`` and ``NAME.expect``, with one line per core cycle and
+hexadecimal fields separated by one space. The bench drives a stim line after the rising edge that
+starts its cycle and compares the expect line just before the edge that ends it.
+
+===========  ========================================================================
+File         Fields of a line, in order
+===========  ========================================================================
+``.stim``    ``rst_n``, the FMA slot (valid, op, dst, src_a, src_b, src_c), the add slot
+             (valid, op, dst, src_a, src_b), the convert slot (valid, op, dst, src), the
+             load (valid, dst, addr), the store (valid, src, addr), the permute send
+             (valid, src), ``int_take``, ``int_return``, the DMA request (valid, write,
+             addr, wdata) and the permute input (valid, dst, data). 33 fields.
+``.expect``  ``dma_req_ready``, ``dma_rsp_valid``, ``dma_rsp_rdata``, ``prm_out_valid``,
+             ``prm_out_data``. A data field is ``-`` (not compared) when its valid is 0.
+===========  ========================================================================
+
+Header lines start with ``#`` and come before the first data line. ``# scale N`` gives the scale that
+the bench sets by a ring UPDATE before cycle 0, ``# flags HH`` the sticky flags expected at the end and
+read by a ring CAPTURE, ``# steady A B`` the steady window of the workload (cycles A to B-1), and
+``# note`` is free text. The bench resets the core right before cycle 0, so all registers are zero there.
+No case reads a memory word it has not written, and final register state is made visible by stores
+and DMA reads or by permute sends. A DMA request stays in the stim until the model accepts it.
+
+The self-checking testbench ``tb/veu_slice_tb.sv`` is written from the interface specification. It
+has twelve runs, which together must finish within 40 s.
+
+================================================  ==================================================
+Run                                               Content
+================================================  ==================================================
+case replay ``workload``                          FMA, add, convert, load and store slots busy every
+                                                  cycle. Prints ``FIGURE slot_rate_permille N``, the
+                                                  least of the five slots' checked ops per 1,000
+                                                  steady cycles, and gives the activity for power.
+case replay ``bypass``                            Every bypass source read by every operand, before
+                                                  and at each stage.
+case replays ``units``, ``exact``, ``saturate``   Unit corner cases, exact operations that raise no
+                                                  flag, and conversions at scale 31.
+case replay ``interrupt``                         A take in every cycle of a dense FMA schedule and
+                                                  takes 1 to 4 cycles after a return, with the final
+                                                  register state compared bit for bit.
+case replay ``dma``                               DMA reads and writes against bank traffic, a full
+                                                  queue and access order.
+case replay ``collide``                           Ties between every pair of units, bank conflicts
+                                                  and broken interrupt guarantees.
+case replay ``reset``                             Core reset with ops in flight, a handler active
+                                                  and DMA requests in every cycle around it.
+the ring run                                      Counts, CAPTURE and UPDATE, the scale under
+                                                  traffic and the refusal guard.
+``ring_reset``, ``core_reset``                    Each reset alone in mid-traffic, with an access in
+                                                  the first cycle after it ends.
+================================================  ==================================================
+
+The case replay ``reset`` with ``ring_reset`` and ``core_reset`` make up the reset runs. Sign-off runs
+the bench on the RTL and on the netlists, with coverage and mutants, through the installed
+``signoff`` command, configured in ``signoff/`` against the limits in
+``signoff/veu_slice.limits.toml``. Our own scripts add a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after reset, and the floorplan
+check ``scripts/check_floorplan``, which holds the placed design to the utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers above. CI runs the lock, design and bench checks,
+the flow through global placement, the early sign-off check and the floorplan check on every landing.
+The two results handed over with the macro are the SS timing report of path group ``bypass`` with
+its worst slack and the ``interrupt`` run. The results of each run are recorded in ``runs/``.
