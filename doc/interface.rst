@@ -91,7 +91,8 @@ Permute input          p        0           p
 
 The permute input presented in cycle p lands at p, so the bundle presented in the same cycle reads
 ``prm_in_data`` if it reads ``prm_in_dst``. The source reads of a bundle are FMA a, b and c, add a and
-b, convert, store data and permute send, and each reads all 64 bits.
+b, convert, and one shared read for the store data and the permute send, and each reads all 64
+bits. The shared read takes ``bnd_st_src`` when the bundle has a store, else ``bnd_prm_src``.
 
 For example, the bundle of cycle 10 carries an FMA r3 = r1*r2 + r0. The op is registered at the end
 of 10, its sources are selected in 11 and its operands loaded at the end of 12. It computes in 13 to
@@ -120,7 +121,8 @@ and lands at t+3. The SRAM contents are not reset, and a word that was never wri
 unknown.
 
 The permute send of the bundle issued at t presents ``prm_out_valid`` = 1 and ``prm_out_data`` = the
-value read from ``bnd_prm_src`` in cycle t+4. In cycles without a send ``prm_out_valid`` is 0 and
+value read on the shared port (``bnd_prm_src``, or ``bnd_st_src`` if the bundle also has a store) in
+cycle t+4. In cycles without a send ``prm_out_valid`` is 0 and
 ``prm_out_data`` is undefined.
 
 Where requests meet
@@ -153,7 +155,8 @@ Where requests meet
    * - Two DMA requests
      - Served in request order, at most one grant per cycle.
    * - Store and permute send in one bundle
-     - Both are performed, each with its own read.
+     - Both are performed from one read of ``bnd_st_src``. The permute unit receives the stored
+       value and ``bnd_prm_src`` is not read. No flag is set.
    * - Re-injected result and a late handler result of one unit in one cycle
      - The re-injected result lands, the handler's result is discarded, and ``int_error`` is
        set.
@@ -318,7 +321,8 @@ can be 1 is the second cycle after the reset ends. A request accepted in cycle R
 register still showed 1, is discarded. It is never performed and gets no response. Requests in the
 queue are discarded too. No request is granted in a cycle in which ``rst_n`` is low or was low in the
 cycle before. An access granted before R is still performed, but its response is suppressed if
-``rst_n`` is low in any cycle from its grant to its presentation.
+``rst_n`` is low in any cycle from its grant to the cycle before its presentation. A response that
+is due in the first reset cycle is already in its output register and is presented.
 
 The ring side sees a core reset within 3 ring cycles of ``rst_n`` falling, and in those 3 ring cycles a
 CAPTURE or UPDATE that targets the slice may have either outcome. While the ring side sees the core in

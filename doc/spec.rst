@@ -87,8 +87,8 @@ state.
 The loop from a chain register along the column to an operand register sets the frequency. It takes
 no timing exception, and the SDC groups it as path group ``bypass`` (chain and P1 registers to
 operand registers). Lanes never mix, so each lane has its own 32-bit bypass network in its own half
-of the column. Each lane has eight operand registers, for FMA a, b and c, add a and b, convert,
-store data and permute send. The FMA operand registers feed the Booth encoders directly.
+of the column. Each lane has seven operand registers, for FMA a, b and c, add a and b, convert,
+and one shared by the store data and the permute send. The FMA operand registers feed the Booth encoders directly.
 
 Units
 =====
@@ -117,9 +117,9 @@ Register file
 
 The file holds 16 registers of 64 bits in two banks. Bank i holds lane i of every register, so each
 bank sits with its lane. It is built from flip-flops with one clock gate per register, and its reads
-are part of the R-stage AND-OR. Seven of the eight operand muxes are the file's seven read ports
-(FMA 3, add 2, convert 1, store 1), and the permute send has the eighth, so one bundle can carry both
-a store and a permute send. There are five write ports (FMA, add, convert, load and
+are part of the R-stage AND-OR. The seven operand muxes are the file's seven read ports
+(FMA 3, add 2, convert 1, and one for the store or the permute send). A bundle with both a store and
+a permute send reads the store's source once and sends that value to the permute unit. There are five write ports (FMA, add, convert, load and
 permute input), and the file resets to zero.
 
 Memories, load/store and DMA
@@ -235,7 +235,7 @@ Transfers in flight when a reset starts end as follows.
      - Not affected
    * - DMA access already granted
      - Performed. Its response is suppressed if ``rst_n`` is low in any cycle from the grant to
-       the response.
+       the cycle before the response.
      - Not affected
    * - UPDATE on its way to the core
      - Never applied after the reset

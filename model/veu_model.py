@@ -259,8 +259,10 @@ class SliceModel:
                 self.note("store dropped")
             else:
                 self.schedule(self.accesses, cycle + 3, ("st", inputs["st_addr"], regs[inputs["st_src"]]))
+        # The store and the permute send share one read port, and the store's source wins.
         if inputs["prm_valid"]:
-            self.sends[cycle + 4] = regs[inputs["prm_src"]]
+            port = inputs["st_src"] if inputs["st_valid"] else inputs["prm_src"]
+            self.sends[cycle + 4] = regs[port]
 
     # Memory accesses at the end of the cycle
 

@@ -1,7 +1,7 @@
 // Held results of one unit while an interrupt handler runs. A result sits in the slot picked by
 // the low bits of its due count and re-enters the unit's first chain register at the end of the
 // cycle in which the restore count equals its due count. Offsets are distinct per unit, so two
-// results never share a slot; a handler result that meets a held one is dropped and flagged.
+// held results never share a slot. A handler result that meets a held one is dropped and flagged.
 
 module veu_drain_store #(
   parameter int INDEX_BITS = 2,

@@ -34,10 +34,10 @@ module veu_issue (
   input  logic [3:0]      bnd_prm_src,
 
   // S stage
-  output logic [7:0][3:0] read_source,
+  output logic [6:0][3:0] read_source,
 
   // R stage
-  output logic [7:0]      operand_enable,
+  output logic [6:0]      operand_enable,
   output logic            rd_ld_valid,
   output logic [9:0]      rd_ld_addr,
   output logic            rd_st_valid,
@@ -106,10 +106,9 @@ module veu_issue (
     iss_ld_dst <= bnd_ld_dst;
     iss_ld_addr <= bnd_ld_addr;
     iss_st_valid <= rst_n & bnd_st_valid;
-    read_source[6] <= bnd_st_src;
+    read_source[6] <= bnd_st_valid ? bnd_st_src : bnd_prm_src;
     iss_st_addr <= bnd_st_addr;
     iss_prm_valid <= rst_n & bnd_prm_valid;
-    read_source[7] <= bnd_prm_src;
   end
 
   // R stage
@@ -201,14 +200,13 @@ module veu_issue (
     .last_due      (last_due[3])
   );
 
-  // operand register enables: FMA a, b, c, add a, b, convert, store, permute send
+  // operand register enables: FMA a, b, c, add a, b, convert, store or permute send
   assign operand_enable[0] = rd_fma_valid;
   assign operand_enable[1] = rd_fma_valid;
   assign operand_enable[2] = rd_fma_valid;
   assign operand_enable[3] = rd_add_valid;
   assign operand_enable[4] = rd_add_valid;
   assign operand_enable[5] = rd_cvt_valid;
-  assign operand_enable[6] = rd_st_valid;
-  assign operand_enable[7] = rd_prm_valid;
+  assign operand_enable[6] = rd_st_valid | rd_prm_valid;
 
 endmodule

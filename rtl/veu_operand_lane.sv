@@ -1,5 +1,5 @@
 // One lane of the operand muxes and registers. Each operand register takes a one-hot AND-OR of
-// the 12 bypass sources and the 16 register entries; the selects come from flops, so nothing but
+// the 12 bypass sources and the 16 register entries. The selects come from flops, so nothing but
 // the AND-OR sits between a chain register and an operand register.
 
 module veu_operand_lane (
@@ -7,25 +7,25 @@ module veu_operand_lane (
   input  logic              scan_en,
   input  logic [11:0][31:0] bypass,
   input  logic [15:0][31:0] registers,
-  input  logic [7:0][27:0]  read_select,
-  input  logic [7:0]        operand_enable,
+  input  logic [6:0][27:0]  read_select,
+  input  logic [6:0]        operand_enable,
   input  logic              prm_send_enable,
   output logic [6:0][31:0]  operand,
   output logic [31:0]       prm_send
 );
 
-  // operands: FMA a, b, c, add a, b, convert, store, permute send
+  // operands: FMA a, b, c, add a, b, convert, store or permute send
   logic [27:0][31:0] source;
-  logic [7:0][31:0]  operand_d;
-  logic [7:0][31:0]  operand_q;
-  logic [7:0]        operand_clk;
+  logic [6:0][31:0]  operand_d;
+  logic [6:0][31:0]  operand_q;
+  logic [6:0]        operand_clk;
   logic [31:0]       prm_send_q;
   logic              prm_send_clk;
 
   assign source = {registers, bypass};
 
   always_comb begin
-    for (int f = 0; f < 8; f++) begin
+    for (int f = 0; f < 7; f++) begin
       operand_d[f] = 32'd0;
       for (int p = 0; p < 28; p++) begin
         operand_d[f] = operand_d[f] | (source[p] & {32{read_select[f][p]}});
@@ -33,7 +33,7 @@ module veu_operand_lane (
     end
   end
 
-  for (genvar f = 0; f < 8; f++) begin : field
+  for (genvar f = 0; f < 7; f++) begin : field
     logic [31:0] operand_data_q;
 
     veu_clock_gate gate (
@@ -61,7 +61,7 @@ module veu_operand_lane (
   );
 
   always_ff @(posedge prm_send_clk) begin
-    prm_send_q <= operand_q[7];
+    prm_send_q <= operand_q[6];
   end
 
   assign prm_send = prm_send_q;

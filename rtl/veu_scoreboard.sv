@@ -1,8 +1,8 @@
-// Destination tags of the result chains and the source selects. Every chain position carries
-// (live, dst); an entry enters its first chain register live and turns dead when a younger result
-// lands on the same register, so only live entries write the file. In the S stage each source
-// field is compared with the next state of the chain tags, which gives a one-hot select of the
-// position that will hold the register during the R stage, or of the register file entry.
+// Destination tags of the result chains and the source selects. Every chain position carries a
+// live bit and a destination. An entry enters its first chain register live and turns dead when a
+// younger result lands on the same register, so only live entries write the file. In the S stage
+// each source field is compared with the next state of the chain tags, which gives a one-hot
+// select of the position that will hold the register during the R stage, or of the file entry.
 
 module veu_scoreboard (
   input  logic             clk,
@@ -16,11 +16,11 @@ module veu_scoreboard (
   input  logic             prm_in_valid,
   input  logic [3:0]       prm_in_dst,
 
-  input  logic [7:0][3:0]  read_source,
+  input  logic [6:0][3:0]  read_source,
 
   output logic [11:0]      load_enable,
   output logic [4:0][15:0] write_select,
-  output logic [7:0][27:0] read_select,
+  output logic [6:0][27:0] read_select,
   output logic             collision
 );
 
@@ -37,8 +37,8 @@ module veu_scoreboard (
   logic [11:0]      cancel;
   logic [11:0]      next_live;
   logic [11:0][3:0] next_dst;
-  logic [7:0][11:0] chain_hit;
-  logic [7:0][15:0] file_hit;
+  logic [6:0][11:0] chain_hit;
+  logic [6:0][15:0] file_hit;
 
   // permute input register P0
   always_ff @(posedge clk) begin
@@ -130,7 +130,7 @@ module veu_scoreboard (
   // Selects for the R stage. The chain bits use the tag next state, so reset points every
   // select at the register file.
   always_comb begin
-    for (int f = 0; f < 8; f++) begin
+    for (int f = 0; f < 7; f++) begin
       for (int p = 0; p < 12; p++) begin
         chain_hit[f][p] = rst_n & next_live[p] & (next_dst[p] == read_source[f]);
       end
@@ -141,7 +141,7 @@ module veu_scoreboard (
   end
 
   always_ff @(posedge clk) begin
-    for (int f = 0; f < 8; f++) begin
+    for (int f = 0; f < 7; f++) begin
       read_select[f] <= {file_hit[f], chain_hit[f]};
     end
   end

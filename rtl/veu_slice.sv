@@ -1,7 +1,7 @@
-// Drumlin-VEU slice: one 64-bit column of the vector execution cluster. A decoded bundle is
-// issued every cycle without stalls; the scoreboard sends every source to the right chain stage
-// or register entry, the units' results wait in the chains until the common write stage, and an
-// interrupt holds in-flight results in the drain store until the return re-injects them.
+// Drumlin-VEU slice, one 64-bit column of the vector execution cluster. A decoded bundle is
+// issued every cycle without stalls. The scoreboard sends every source to the right chain stage
+// or register entry, results wait in the chains until the common write stage, and an interrupt
+// holds in-flight results in the drain store until the return re-injects them.
 
 module veu_slice #(
   parameter int LANES = 2
@@ -74,8 +74,8 @@ module veu_slice #(
   logic [2:0]             restore_count;
   logic                   interrupt_error;
 
-  logic [7:0][3:0]        read_source;
-  logic [7:0]             operand_enable;
+  logic [6:0][3:0]        read_source;
+  logic [6:0]             operand_enable;
   logic                   rd_ld_valid;
   logic [9:0]             rd_ld_addr;
   logic                   rd_st_valid;
@@ -101,7 +101,7 @@ module veu_slice #(
 
   logic [11:0]            load_enable;
   logic [4:0][15:0]       write_select;
-  logic [7:0][27:0]       read_select;
+  logic [6:0][27:0]       read_select;
   logic                   collision;
 
   logic [DATA-1:0]        store_data;
