@@ -300,6 +300,17 @@ def corner_vectors():
     fma(0, INF, f32(2.0), INF)
     fma(2, INF, f32(2.0), INF)
     fma(0, f32(2.0), f32(3.0), 0xFF800000)
+    fma(0, INF, f32(2.0), f32(-5.0))
+    fma(0, 0xFF800000, f32(2.0), f32(5.0))
+    fma(1, INF, f32(2.0), f32(5.0))
+    fma(2, INF, f32(2.0), f32(5.0))
+    fma(3, f32(-2.0), INF, f32(-5.0))
+    fma(0, f32(2.0), INF, 0xFF7FFFFF)
+    fma(0, INF, one, 0x80000000)
+    fma(1, 0xFF800000, one, 0x80000000)
+    fma(4, 0xFF800000, f32(-3.0))
+    fma(6, INF, f32(3.0))
+    fma(0, 0x80000000, INF, QNAN)
     fma(0, 0, 0xBF800000, 0x80000000)
     fma(0, 0, one, 0x80000000)
     fma(1, 0x80000000, one, 0)
@@ -307,12 +318,25 @@ def corner_vectors():
     fma(6, 0, one)
     fma(1, one, one, one)
     fma(2, one, one, one)
+    fma(0, one, one, 0xBF800000)
+    fma(3, one, one, 0xBF800000)
+    fma(0, f32(1.5), f32(-2.5), f32(3.75))
+    fma(1, f32(-0.75), f32(0.5), f32(-0.375))
+    fma(0, 0x80000000, one, 0x80000000)
+    fma(3, 0, one, 0)
     fma(0, SUB, f32(1e30), 0)
     fma(0, 0x80000001, one, 0x80000000)
     fma(0, f32(3.0), 0x807FFFFF, f32(-0.0))
     fma(5, f32(-3.0), f32(7.0))
     fma(7, 0xFFC00001, one)
     fma(0, f32(2.0 ** 64), f32(2.0 ** 63), f32(-2.0 ** 127))
+
+    # Addend just ahead of the product, where the product decides the rounding
+    for addend in (f32(2.0 ** 25), f32(2.0 ** 26), f32(2.0 ** 27), 0x4C800001, 0x4C7FFFFF):
+        fma(0, 0x3FFFFFFF, 0x3FFFFFFF, addend)
+        fma(1, 0x3FFFFFFF, 0x3FFFFFFF, addend)
+        fma(0, 0x3FC00000, 0x3FC00001, addend)
+        fma(2, 0x3FB504F3, 0x3FB504F3, addend)
 
     # Add, subtract
     add(0, one, f32(2.0 ** -24))
@@ -332,12 +356,27 @@ def corner_vectors():
     add(0, 0x80000000, 0x80000000)
     add(1, 0x80000000, 0)
     add(1, one, one)
+    add(1, f32(-3.25), f32(-3.25))
+    add(0, f32(7.5), f32(-7.5))
+    add(0, 0xC1200001, 0x41200001)
+    add(1, MAX, MAX)
+    add(1, 0, 0)
+    add(1, 0x80000000, 0x80000000)
+    add(0, 0, 0)
+    add(0, 0x80000000, 0)
+    add(1, 0, 0x80000000)
     add(0, SUB, 0x80000001)
     add(0, 0x80000001, 0x80000002)
     add(0, QNAN, one)
     add(0, SNAN, one)
     add(1, one, 0xFFC00001)
     add(0, f32(1e-30), f32(1e30))
+
+    # Near-path differences with the leading one at every place
+    for k in range(1, 24):
+        add(1, f32(1.0 + 2.0 ** -k), one)
+        add(1, f32(2.0), f32(2.0 - 2.0 ** -k))
+        add(0, f32(-1.0 - 2.0 ** -k - 2.0 ** -23), one)
 
     # Min, max
     add(2, 0x80000000, 0)
@@ -465,7 +504,7 @@ def saturating_vectors(scale):
     return vectors
 
 
-def play_vectors(case, vectors):
+def play_vectors(case, vectors, swap=False):
     """Issue two lanes of one op every three cycles; send each result six cycles after issue."""
     groups = []
     pending = list(vectors)
@@ -476,7 +515,7 @@ def play_vectors(case, vectors):
             partner = first
         else:
             pending.remove(partner)
-        groups.append((first, partner))
+        groups.append((partner, first) if swap else (first, partner))
 
     start = case.cycle
     for g, (low, high) in enumerate(groups):
@@ -501,6 +540,10 @@ def play_vectors(case, vectors):
 def case_units():
     case = Case("units", scale=15, notes=["FMA, add and convert corner cases, converts at scale 15"])
     play_vectors(case, corner_vectors() + convert_vectors(15))
+
+    # Each lane has its own special-case and zero-sign logic, so every pair is played again
+    # with its lanes swapped
+    play_vectors(case, corner_vectors(), swap=True)
     case.run_until_quiet()
     return case
 
@@ -525,6 +568,21 @@ def case_units_exact():
         case.at(t + k, prm_valid=1, prm_src=0 if k % 2 else 6)
         case.at(t + k, st_valid=1, st_src=6 if k % 2 else 0, st_addr=0x300 + k)
         case.dma(0, 0x300 + k, not_before=t + k + 4)
+    case.run_until_quiet()
+
+    # Idle convert slots after a fixed-to-FP32 convert, which raises nothing. The operand
+    # register keeps that source, on which every other op would raise a flag, and the idle
+    # slots carry those ops. Fields of an idle slot are ignored, so the case ends with no flag.
+    stale = [(0x7F800001, 0x387FFFFF), (0x7F000000, f32(1.0 / 3)), (0x00007C01, 0xFF800000),
+             (0x387FFFFF, 0x7F800001), (f32(1.0 / 3), 0x7F000000), (0xFF800000, 0x00007C01)]
+    for low, high in stale:
+        s = case.cycle
+        case.at(s, prm_in_valid=1, prm_in_dst=7, prm_in_data=pair(low, high))
+        case.at(s + 1, cvt_valid=1, cvt_op=1, cvt_dst=8, cvt_src=7)
+        for k in range(2, 10):
+            case.at(s + k, cvt_op=(0, 2, 3)[k % 3], cvt_dst=k, cvt_src=15 - k)
+        case.at(s + 4, prm_valid=1, prm_src=8)
+        case.run(12)
     case.run_until_quiet()
     return case
 
@@ -853,17 +911,31 @@ def case_reset():
     # First reset, two cycles, with a handler active
     reset_around(case.cycle + 40, 2, take=True)
     end = case.cycle
-    case.at(end, prm_in_valid=1, prm_in_dst=1, prm_in_data=pair(0x0123, 0xFF80),
-            cvt_valid=1, cvt_op=1, cvt_dst=2, cvt_src=1,
-            fma_valid=1, fma_op=0, fma_dst=3, fma_a=1, fma_b=4, fma_c=5,
-            ld_valid=1, ld_dst=6, ld_addr=0x005, st_valid=1, st_src=7, st_addr=0x140, prm_valid=1, prm_src=8)
-    case.at(end + 3, prm_valid=1, prm_src=2)
-    case.at(end + 4, prm_valid=1, prm_src=6)
-    case.at(end + 5, prm_valid=1, prm_src=3)
+    case.at(end, prm_in_valid=1, prm_in_dst=12, prm_in_data=pair(0x0123, 0xFF80),
+            cvt_valid=1, cvt_op=1, cvt_dst=13, cvt_src=12,
+            fma_valid=1, fma_op=0, fma_dst=14, fma_a=12, fma_b=4, fma_c=5,
+            ld_valid=1, ld_dst=15, ld_addr=0x005, st_valid=1, st_src=7, st_addr=0x140, prm_valid=1, prm_src=8)
+    case.at(end + 3, prm_valid=1, prm_src=13)
+    case.at(end + 4, prm_valid=1, prm_src=15)
+    case.at(end + 5, prm_valid=1, prm_src=14)
     case.dma(0, 0x140, not_before=end)
-    case.run(6)
+
+    # The reset came with results of every unit held, both add offsets included. None of them
+    # may land afterwards, so r0..r11 must all still read 0 once the restore count has gone
+    # through every value.
+    case.run(12)
+    send_registers(case)
+    case.run(16)
     preset(case.cycle)
     case.run(16)
+
+    # A take and return with nothing in flight, and nothing held from before the reset
+    t = case.cycle
+    case.at(t, int_take=1)
+    case.at(t + 2, int_return=1)
+    case.run(8)
+    send_registers(case)
+    case.run(20)
     for _ in range(10):
         case.tick(chooser)
 

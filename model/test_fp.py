@@ -45,6 +45,10 @@ class FusedMultiplyAdd(unittest.TestCase):
         self.check(0, 0x7F800000, 0x00000000, 0x7FC00000, 0x7FC00000, NV)
         self.check(0, 0x7F800000, 0x40000000, 0xFF800000, 0x7FC00000, NV)
         self.check(0, 0x40000000, 0x40400000, 0xFF800000, 0xFF800000, 0)
+        self.check(0, 0x7F800000, 0x40000000, 0xC0A00000, 0x7F800000, 0)
+        self.check(0, 0xFF800000, 0x40000000, 0x40A00000, 0xFF800000, 0)
+        self.check(2, 0x7F800000, 0x40000000, 0x40A00000, 0xFF800000, 0)
+        self.check(1, 0x7F800000, 0x3F800000, 0x80000000, 0x7F800000, 0)
 
     def test_signed_zero(self):
         self.check(0, 0x00000000, 0xBF800000, 0x80000000, 0x80000000, 0)
@@ -68,6 +72,13 @@ class AddUnit(unittest.TestCase):
         self.check(0, 0x80000000, 0x80000000, 0x80000000, 0)
         self.check(0, 0x00000000, 0x80000000, 0x00000000, 0)
         self.check(0, 0x7F800001, 0x3F800000, 0x7FC00000, NV)
+
+    def test_exact_zero(self):
+        self.check(1, 0xC0500000, 0xC0500000, 0x00000000, 0)
+        self.check(0, 0x40F00000, 0xC0F00000, 0x00000000, 0)
+        self.check(1, 0x80000000, 0x00000000, 0x80000000, 0)
+        self.check(1, 0x80000000, 0x80000000, 0x00000000, 0)
+        self.check(1, 0x00000000, 0x00000000, 0x00000000, 0)
 
     def test_min_max(self):
         self.check(2, 0x00000000, 0x80000000, 0x80000000, 0)

@@ -1262,7 +1262,12 @@ module veu_slice_tb;
             what = "forwarded with count-1";
           end
           JOB_RESET: begin
-            op = 2'($urandom_range(3, 1));
+            // An UPDATE aimed at the slice in the last reset cycle and in every other one
+            // before it. Each would set scale 31 and clear every flag if it were taken.
+            if (i == steps - 1 || i % 2 == 0)
+              op = RING_UPDATE;
+            else
+              op = 2'($urandom_range(2, 1));
             data = update_word(31, 8'hff, 1);
             want_op = RING_NOP;
             want_data = 32'h0;
@@ -1510,8 +1515,9 @@ module veu_slice_tb;
   task automatic run_ring_reset();
     logic [31:0] out_data;
     int captured_scale;
+    int scale_before;
     real cut_update;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     start_up();
     ring_pass(10);
     ring_update(2, 8'hff, 1, RING_AUTO);
@@ -1538,33 +1544,52 @@ module veu_slice_tb;
     ring_capture(RING_AUTO);
     ring_pass(8);
 
-    // ring reset with an UPDATE in flight: applied whole or not at all
-    ring_update(1, 8'h08, 0, RING_AUTO);
-    cut_update = sample_time;
-    clears[clears.size() - 1].uncertain = 1;
-    scale_sure = 1.0e12;
-    ring_pass(3);
-    ring_reset(2);
-    ring_pass(12);
-    ring_target(RING_CAPTURE, {8'h0, 24'($urandom)}, RING_AUTO, out_data);
-    captured_scale = int'(out_data[20:16]);
-    if (captured_scale == 1) begin
-      clears[clears.size() - 1].uncertain = 0;
-      scale_sure = cut_update + GUARD_NS;
+    // ring reset with an UPDATE in flight, 3 ring cycles after it and in the next ring cycle:
+    // applied whole or not at all
+    for (int gap = 3; gap >= 0; gap -= 3) begin
+      scale_before = scale_new;
+      ring_update(gap == 3 ? 1 : 4, 8'h08, 0, RING_AUTO);
+      cut_update = sample_time;
+      clears[clears.size() - 1].uncertain = 1;
+      scale_sure = 1.0e12;
+      ring_pass(gap);
+      ring_reset(2);
+      ring_pass(12);
+      ring_target(RING_CAPTURE, {8'h0, 24'($urandom)}, RING_AUTO, out_data);
+      captured_scale = int'(out_data[20:16]);
+      if (captured_scale == scale_new) begin
+        clears[clears.size() - 1].uncertain = 0;
+        scale_sure = cut_update + GUARD_NS;
+      end
+      else begin
+        clears[clears.size() - 1].mask = 8'h0;
+        scale_old = scale_before;
+        scale_new = scale_before;
+      end
+      check_status(out_data, sample_time, "CAPTURE after the UPDATE was cut by a ring reset");
+      ring_pass(12);
+      ring_capture(RING_AUTO);
     end
-    else begin
-      clears[clears.size() - 1].mask = 8'h0;
-      scale_old = 6;
-      scale_new = 6;
-    end
-    check_status(out_data, sample_time, "CAPTURE after the UPDATE was cut by a ring reset");
-    ring_pass(12);
-    ring_capture(RING_AUTO);
     traffic_core = 0;
     traffic_dma = 0;
     core_settle();
     ring_pass(12);
     ring_capture(RING_AUTO);
+
+    // One to four UPDATEs ahead of a ring reset. The last clears nothing and flags are raised
+    // after it, so a reset that applied or lost a word would show in the scale or the flags.
+    for (int updates = 1; updates <= 4; updates++) begin
+      for (int k = 0; k < updates; k++) begin
+        ring_update(10 + 4 * updates + k, k == updates - 1 ? 8'h00 : 8'hff, k == 0, RING_AUTO);
+        ring_pass(11);
+      end
+      core_fma_flags();
+      core_settle();
+      ring_reset(updates % 2 + 1);
+      ring_pass(12);
+      ring_capture(RING_AUTO);
+      core_convert_set();
+    end
     finish_run();
   endtask
 
