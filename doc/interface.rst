@@ -324,9 +324,13 @@ cycle before. An access granted before R is still performed, but its response is
 ``rst_n`` is low in any cycle from its grant to the cycle before its presentation. A response that
 is due in the first reset cycle is already in its output register and is presented.
 
-The ring side sees a core reset within 3 ring cycles of ``rst_n`` falling, and in those 3 ring cycles a
-CAPTURE or UPDATE that targets the slice may have either outcome. While the ring side sees the core in
-reset, and for 12 ring cycles after it sees the reset end, such operations are refused. The core
+The ring side sees a core reset within 3 ring cycles of ``rst_n`` falling. In those 3 ring cycles a
+CAPTURE that targets the slice is either served or refused, and an UPDATE is either refused or
+forwarded as SHIFT with its data but never applied (``ring_overrun`` is then not set). While the ring
+side sees the core in reset, and for 12 ring cycles after it sees the reset end, counted as the
+UPDATE guard is, such operations are refused. An UPDATE is also refused while the previous UPDATE is
+still crossing to the core, which cannot happen at the specified clocks because the crossing ends
+within the guard. The core
 holds its reset indication until the ring side acknowledges it, so even a one-cycle reset is seen, and
 an UPDATE in flight is never applied after the reset. Tests therefore send no CAPTURE or UPDATE to
 the slice from 3 ring cycles before ``rst_n`` falls until 16 ring cycles after it rises, except to

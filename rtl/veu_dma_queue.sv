@@ -1,8 +1,8 @@
 // In-order DMA request queue of four slots addressed by one-hot head and tail pointers.
-// The head is granted when its bank is free in the access cycle that follows, and it then
-// leaves the queue. The ready flop follows rst_n itself, while the pointers and occupancy
-// take a copy of rst_n delayed by one cycle, so a request accepted in the first reset cycle
-// enters the queue and is discarded at the next edge without being granted.
+// The head is granted when its bank is free in the following access cycle, and it then
+// leaves the queue. We keep the late rst_n input on the ready flop only and reset the
+// pointers from a copy delayed by one cycle, so a request accepted in the first reset
+// cycle enters the queue and is dropped at the next edge without being granted.
 
 module veu_dma_queue (
   input  logic        clk,

@@ -69,6 +69,8 @@ module veu_ring_node (
   // operation decode
   assign counted = ring_in_op[1];
   assign targeted = counted & (ring_in_data[31:24] == 8'd0);
+  // An UPDATE is also refused while the previous one is still crossing. At the specified
+  // clocks the holdoff always outlasts the handshake, so this only guards a slow core clock.
   assign refused = targeted & ((holdoff != 4'd0) | core_in_reset
                  | (ring_in_op[0] & (update_request | update_ack_seen)));
   assign capture = targeted & ~refused & (ring_in_op == OP_CAPTURE);
