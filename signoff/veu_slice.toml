@@ -17,3 +17,36 @@ sdc = ["flow/veu_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/veu_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; scan_out is tied low in the RTL"
+
+# Clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.config_status.core_reset_hold", "ring.config_status.status_request", "ring.config_status.update_ack", "ring.node.core_reset_sync.sync_out", "ring.node.status_ack", "ring.node.update_request"]
+reason = "four-phase handshake levels and the held core reset, each through veu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring.config_status.ring_reset_sync.first_stage"]
+reason = "the ring reset reaches the core domain through veu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.config_status.status_word"]
+to = ["ring.node.status_copy"]
+reason = "status word held while status_request is high; loaded after status_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.node.update_word"]
+to = ["ring.config_status.cfg_scale", "ring.config_status.flags"]
+reason = "UPDATE word held while update_request is high; applied after update_request_sync"
+
+[power]
+workload = "case=workload"

@@ -1,0 +1,75 @@
+# Placement: timing-driven global placement, repair, legalization
+
+source [file join [file dirname [info script]] settings.tcl]
+load_stage 4_scan.odb
+set_estimates
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Port buffers
+buffer_ports
+
+# Constant inputs of the kept arithmetic modules share a few tie cells with
+# hundreds of loads each, which repair_design leaves alone. Each load gets
+# its own tie cell instead.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# Global placement
+# The scan stage left a rough placement that the chains were stitched by.
+# We refine it rather than start again, so that chain ends stay near their
+# scan pins.
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design
+
+# Setup, repaired again once the cells are legal
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+set report [open $build_dir/reports/5_place_summary.txt w]
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  set tns [sta::total_negative_slack -max -corner $corner]
+  puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner $setup $tns $hold]
+}
+set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
+puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
+set cell_count 0
+set slvt_count 0
+set cell_area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cell_count
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_count }
+}
+puts $report [format "cells %d (taps left out), SLVT %d (%.1f%%), cell area %.1f um2" \
+  $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}] $cell_area]
+close $report
+puts [exec cat $build_dir/reports/5_place_summary.txt]
+
+report_checks -path_group bypass -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/reports/5_place_bypass.rpt
+report_checks -scenes slow -group_path_count 5 -format full_clock_expanded > $build_dir/reports/5_place_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 > $build_dir/reports/5_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/5_place_electrical.rpt
+
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def

@@ -1,0 +1,88 @@
+# Flow settings shared by every OpenROAD stage of veu_slice
+
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+file mkdir $build_dir/reports
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_master fakeram_256x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt $::vt_tags {
+    foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
+                   SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
+      lappend libs $::lib_dir/asap7sc7p5t_[string map [list % ${vt}VT_$corner] $group]
+    }
+  }
+  return $libs
+}
+
+proc read_lefs {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  read_lef $::sram_lef
+}
+
+# Slow and fast corners in one session. The SRAM has only its typical view.
+proc read_kit {} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
+  foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
+  read_liberty -corner slow $::sram_lib
+  read_liberty -corner fast $::sram_lib
+}
+
+# Constraints in the flow's own mode, with scan_en free
+proc read_constraints {} {
+  set ::SIGNOFF_MODE flow
+  set ::SIGNOFF_ROLE both
+  read_sdc $::flow_dir/veu_slice.sdc
+}
+
+proc load_stage {odb} {
+  read_kit
+  read_db $::build_dir/$odb
+  read_constraints
+}
+
+# Parasitics estimate and dont-use list, as for synthesis
+proc set_estimates {} {
+  source $::platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# Outline and bands
+set utilization 0.48
+set aspect 4.0
+set side_margin 0.54
+set end_margin 2.16
+set macro_halo 2.0
+
+# Signals route on M1 to M7, with M8 and M9 kept for the grid. M1 carries
+# the cells' own pins and rails, so the router starts on M2.
+set min_routing_layer M2
+set max_routing_layer M7
+set top_supply_layer M9
+
+# Placement
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set place_density 0.62
+set hold_margin 10
+set setup_margin 0
+
+# Scan
+set scan_chain_count 8
+set scan_end_reach 30.0
