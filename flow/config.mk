@@ -19,11 +19,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1162.5
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# Units stay separate modules, so that cells keep their unit's name.
-# Modules under 400 NAND2 equivalents (clock gate wrappers, the leading-zero
-# tree) are flattened into their parent.
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 400
+# Flat synthesis. Keeping the units as modules stopped constants at their
+# boundaries (tie cells with hundreds of loads in the FMA's adder tree) and
+# gave 16% more cell area with less slack.
+export SYNTH_HIERARCHICAL = 0
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

@@ -8,9 +8,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Port buffers
 buffer_ports
 
-# Constant inputs of the kept arithmetic modules share a few tie cells with
-# hundreds of loads each, which repair_design leaves alone. Each load gets
-# its own tie cell instead.
+# A tie cell can have hundreds of loads, which repair_design leaves alone.
+# Each load gets its own tie cell instead.
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$port
@@ -33,6 +32,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Flow settings shared by every OpenROAD stage of veu_slice
+# Flow settings for every OpenROAD stage of veu_slice
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD)
