@@ -120,7 +120,10 @@ bank sits with its lane. It is built from flip-flops with one clock gate per reg
 are part of the R-stage AND-OR. The seven operand muxes are the file's seven read ports
 (FMA 3, add 2, convert 1, and one for the store or the permute send). A bundle with both a store and
 a permute send reads the store's source once and sends that value to the permute unit. There are five write ports (FMA, add, convert, load and
-permute input), and the file resets to zero.
+permute input). Every register reads zero after a reset, but the file's flops have no reset. A
+16-bit written mask, cleared by the reset, keeps the scoreboard from selecting a register that has
+not been written since, so its AND-OR term is zero. This keeps ``rst_n``, which arrives 640 ps into
+the cycle, off a thousand flops.
 
 Memories, load/store and DMA
 ============================

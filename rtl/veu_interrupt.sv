@@ -15,12 +15,13 @@ module veu_interrupt (
   logic handler_active;
   logic resume;
 
-  // accepted requests
-  assign take = rst_n & int_take & ~int_return & ~handler_active;
-  assign resume = rst_n & int_return & ~int_take & handler_active;
+  // Accepted requests. A take in a reset cycle only marks tag stages whose valids the reset
+  // clears at the same edge, and the handler state and the error flag are reset at their flops.
+  assign take = int_take & ~int_return & ~handler_active;
+  assign resume = int_return & ~int_take & handler_active;
 
   // ignored requests
-  assign error = rst_n & ((int_take & int_return) | (int_take & handler_active) | (int_return & ~handler_active));
+  assign error = (int_take & int_return) | (int_take & handler_active) | (int_return & ~handler_active);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,7 +2,6 @@
 
 module veu_regfile_bank (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              scan_en,
   input  logic [4:0][15:0]  write_select,
   input  logic [4:0][31:0]  write_data,
@@ -15,8 +14,7 @@ module veu_regfile_bank (
     logic        entry_clk;
     logic [31:0] entry_q;
 
-    // At most one port writes a register in a cycle. Reset clears every write select, so the
-    // gate opens with zero data.
+    // At most one port writes a register in a cycle
     always_comb begin
       write = 1'b0;
       data = 32'd0;
@@ -28,11 +26,13 @@ module veu_regfile_bank (
 
     veu_clock_gate gate (
       .clk         (clk),
-      .enable      (write | ~rst_n),
+      .enable      (write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
+    // No reset here. The scoreboard selects no register that has not been written since reset,
+    // and the empty select reads 0.
     always_ff @(posedge entry_clk) begin
       entry_q <= data;
     end

@@ -3,6 +3,8 @@
 // younger result lands on the same register, so only live entries write the file. In the S stage
 // each source field is compared with the next state of the chain tags, which gives a one-hot
 // select of the position that will hold the register during the R stage, or of the file entry.
+// The file is not reset, so a register that has not been written since reset gets no select and
+// reads 0.
 
 module veu_scoreboard (
   input  logic             clk,
@@ -37,6 +39,8 @@ module veu_scoreboard (
   logic [11:0]      cancel;
   logic [11:0]      next_live;
   logic [11:0][3:0] next_dst;
+  logic [15:0]      written;
+  logic [15:0]      written_next;
   logic [6:0][11:0] chain_hit;
   logic [6:0][15:0] file_hit;
 
@@ -122,20 +126,36 @@ module veu_scoreboard (
   always_comb begin
     for (int w = 0; w < 5; w++) begin
       for (int r = 0; r < 16; r++) begin
-        write_select[w][r] = rst_n & entry_live[WRITE_POSITION[w]] & (entry_dst[WRITE_POSITION[w]] == 4'(r));
+        write_select[w][r] = entry_live[WRITE_POSITION[w]] & (entry_dst[WRITE_POSITION[w]] == 4'(r));
       end
     end
   end
 
-  // Selects for the R stage. The chain bits use the tag next state, so reset points every
-  // select at the register file.
+  // registers written since reset, including the writes at this edge
+  always_comb begin
+    written_next = written;
+    for (int w = 0; w < 5; w++) begin
+      written_next = written_next | write_select[w];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 16'd0;
+    end else begin
+      written <= written_next;
+    end
+  end
+
+  // Selects for the R stage. They need no reset, because an operand register is loaded only for
+  // a valid op, and the first one after a reset reaches S when the reset has cleared the old tags.
   always_comb begin
     for (int f = 0; f < 7; f++) begin
       for (int p = 0; p < 12; p++) begin
-        chain_hit[f][p] = rst_n & next_live[p] & (next_dst[p] == read_source[f]);
+        chain_hit[f][p] = next_live[p] & (next_dst[p] == read_source[f]);
       end
       for (int r = 0; r < 16; r++) begin
-        file_hit[f][r] = (read_source[f] == 4'(r)) & ~(|chain_hit[f]);
+        file_hit[f][r] = written_next[r] & (read_source[f] == 4'(r)) & ~(|chain_hit[f]);
       end
     end
   end

@@ -354,7 +354,6 @@ module veu_slice #(
 
     veu_regfile_bank bank (
       .clk          (clk),
-      .rst_n        (rst_n),
       .scan_en      (scan_en),
       .write_select (write_select),
       .write_data   (write_data),
