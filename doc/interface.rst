@@ -340,8 +340,10 @@ A ring reset (``ring_rst_n`` low) clears the ring register and outputs to NOP an
 ``ring_overrun`` and the guard. Ring operations are ignored while it is low. The configuration, the
 flags and all core-domain traffic are unaffected. An UPDATE whose guard had not ended is applied
 whole or not at all. An operation in the first ring cycle after the reset is served, and a CAPTURE is
-exact again 12 ring cycles after the reset ends, when the core has sent its status again. Before
-then a CAPTURE may return an older status word or zeros.
+exact again 12 ring cycles after the reset ends, when the core has sent its status again. A CAPTURE
+in the first ring cycle after the reset returns the status word 0, because the ring side's copy is
+cleared and the core's status takes at least two ring edges to cross. Between then and the 12th
+ring cycle a CAPTURE may return zeros or the status that has arrived.
 
 Arithmetic
 ==========

@@ -1514,6 +1514,8 @@ module veu_slice_tb;
 
   task automatic run_ring_reset();
     logic [31:0] out_data;
+    logic [1:0] first_op;
+    logic [31:0] first_data;
     int captured_scale;
     int scale_before;
     real cut_update;
@@ -1590,6 +1592,20 @@ module veu_slice_tb;
       ring_capture(RING_AUTO);
       core_convert_set();
     end
+
+    // A ring reset clears the ring side's copy of the status, and the core's status needs two
+    // ring edges to cross again, so a CAPTURE in the first ring cycle after the reset reads 0
+    core_fma_flags();
+    core_settle();
+    ring_pass(12);
+    ring_capture(RING_AUTO);
+    ring_reset(2);
+    ring_step(RING_CAPTURE, {8'h0, 24'($urandom)}, first_op, first_data);
+    if (first_op !== RING_SHIFT || first_data !== 32'h0)
+      fail($sformatf("CAPTURE in the first ring cycle after a ring reset: expected out 1/00000000 actual %0d/%08h",
+                     first_op, first_data));
+    ring_pass(12);
+    ring_capture(RING_AUTO);
     finish_run();
   endtask
 
