@@ -59,7 +59,8 @@ Port                                          Dir  Width  Edge    Meaning
 ``dma_req_addr``                              in   10     bottom  Word address
 ``dma_req_wdata``                             in   64     bottom  Write data
 ``dma_rsp_valid``                             out  1      bottom  Response, one per request
-``dma_rsp_rdata``                             out  64     bottom  Read data, 0 for a write
+``dma_rsp_rdata``                             out  64     bottom  Read data, 0 for a write, undefined
+                                                                    while ``dma_rsp_valid`` is 0
 ``prm_out_valid``, ``prm_out_data``           out  1, 64  bottom  Permute send
 ``prm_in_valid``, ``prm_in_dst``              in   1, 4   bottom  Permute result and its register
 ``prm_in_data``                               in   64     bottom  Permute result data

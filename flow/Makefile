@@ -74,3 +74,4 @@ check: $(BUILD)/5_place.odb
 
 clean:
 	rm -rf $(BUILD)
+include $(FLOW)/backend.mk

@@ -46,16 +46,20 @@ module veu_drain_store #(
     assign write[s] = arrive_valid & hit & ~(slot_valid[s] & ~match[s]);
     assign reject[s] = arrive_valid & hit & slot_valid[s] & ~match[s];
 
-    // The gate opens for reset too, so a reset inside a handler clears the slot.
+    // The valid flop runs on the free clock, so a reset inside a handler clears it without
+    // the late rst_n reaching the gate's enable.
+    always_ff @(posedge clk) begin
+      valid_q <= rst_n & (write[s] | (valid_q & ~match[s]));
+    end
+
     veu_clock_gate gate (
       .clk         (clk),
-      .enable      (~rst_n | write[s] | match[s]),
+      .enable      (write[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[s])
     );
 
     always_ff @(posedge slot_clk[s]) begin
-      valid_q <= rst_n & write[s];
       dst_q <= arrive_dst;
       due_q <= arrive_due[2:INDEX_BITS];
       data_q <= arrive_data;

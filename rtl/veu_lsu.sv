@@ -123,13 +123,13 @@ module veu_lsu (
 
   veu_clock_gate response_gate (
     .clk         (clk),
-    .enable      (dma_access | ~rst_n),
+    .enable      (dma_access),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    dma_rsp_rdata <= {64{rst_n}} & dma_read_word;
+    dma_rsp_rdata <= dma_read_word;
   end
 
 endmodule

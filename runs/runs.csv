@@ -3,3 +3,4 @@ r01,placement,-3903.1,-3903.1,-8.3,not run,not run,50400,7019.3,r01_first_placem
 r02,placement,+2.0,0.0,-10.6,0 (trial route),not run,52895,7361.3,r02_lvt_rvt.rst
 r03,placement,-0.3,-0.3,-11.5,not run,not run,46604,6364.4,r03_flat.rst
 r04,clock tree (r02 netlist),-53.1,-580.0,+10.0,not run,not run,62273 instances,not read,r04_first_tree.rst
+r05,clock tree,-118.3,-555.7,+9.8,not run,not run,46693 placed,6363.6 placed,r05_reset_fanout.rst
