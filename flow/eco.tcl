@@ -1,0 +1,137 @@
+# Timing ECO on the routed database: repair on extracted parasitics, reroute what changed
+
+source [file join [file dirname [info script]] settings.tcl]
+read_kit
+read_db $build_dir/7_route.odb
+set_estimates
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set start [clock seconds]
+
+set block [ord::get_db_block]
+set rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_summary {label} {
+  set line $label
+  foreach corner {slow fast} {
+    append line [format "  %s: setup WNS %.1f TNS %.1f hold WNS %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  puts $line
+  return $line
+}
+
+# Timing as routed
+# The SDC measures the mean register arrival for the port budgets when it
+# is read, so it comes after the parasitics.
+extract $build_dir/8_eco_before.spef
+set ::clock_tree_built 1
+read_constraints
+set summary [list [slack_summary "before:"]]
+
+# Cells as routed, fill aside
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Pin swaps and buffer removal change nets without a new or resized cell
+# to show it, so both are left out here.
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -skip_pin_swap -skip_buffer_removal
+
+# Only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set changed [expr {[llength [$block getInsts]] - [dict size $placed]}]
+puts "eco: [dict size $touched] nets rerouted, $changed cells added"
+
+# Routing, only when something changed
+# Global routing runs whole rather than incrementally around the repair,
+# which stopped with an edge usage underflow (GRT-0228) at the route stage.
+# The detailed router keeps the wires that are left and routes the rest.
+set markers 0
+if {[dict size $touched]} {
+  foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
+  detailed_route \
+    -output_drc $build_dir/reports/8_eco_drc.rpt \
+    -verbose 1
+  set stream [open $build_dir/reports/8_eco_drc.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $stream
+}
+
+# Fill and supplies
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+write_db $build_dir/8_eco.odb
+write_def $build_dir/8_eco.def
+write_verilog $build_dir/8_eco.v
+
+# Timing after the ECO
+extract $build_dir/8_eco.spef
+lappend summary [slack_summary "after:"]
+
+set report [open $build_dir/reports/8_eco_summary.txt w]
+puts $report [join $summary \n]
+puts $report "nets rerouted [dict size $touched], cells added $changed, detailed route violations $markers"
+set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
+puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
+puts $report "runtime [expr {[clock seconds] - $start}] s"
+close $report
+puts [exec cat $build_dir/reports/8_eco_summary.txt]
+
+report_checks -path_group bypass -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/reports/8_eco_bypass.rpt
+report_checks -scenes slow -group_path_count 5 -format full_clock_expanded > $build_dir/reports/8_eco_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $build_dir/reports/8_eco_hold.rpt

@@ -1,0 +1,123 @@
+# Routing: global route, repair, detailed route, fill
+
+source [file join [file dirname [info script]] settings.tcl]
+read_kit
+read_db $build_dir/6_cts.odb
+set_estimates
+set_wire_rc -clock -layer M5
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set start [clock seconds]
+
+# Constraints once the wires have an estimate
+# The SDC measures the mean register arrival for the port budgets when it
+# is read, so it comes after the parasitics.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+
+# Layers and capacity
+# M8 and M9 carry only the grid. M2 holds most of the cell pins' access,
+# so it is derated hardest to keep the detailed router's first passes short.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+# global_route stops with an error on overflow, after writing the
+# congestion report.
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/reports/7_route_congestion.rpt
+estimate_parasitics -global_routing
+
+proc slack_summary {label} {
+  set line $label
+  foreach corner {slow fast} {
+    append line [format "  %s: setup WNS %.1f TNS %.1f hold WNS %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  puts $line
+  return $line
+}
+set summary [list [slack_summary "global route:"]]
+
+# Slew and capacitance on global-route parasitics
+# Only moved and new cells are routed again, in incremental global route.
+# Setup and hold are repaired in the ECO stage on extracted parasitics:
+# repair_timing under incremental global route stopped here with an edge
+# usage underflow (GRT-0228).
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement -verbose
+lappend summary [slack_summary "after repair_design:"]
+
+# Detailed route
+detailed_route \
+  -output_drc $build_dir/reports/7_route_drc.rpt \
+  -output_maze $build_dir/logs/7_route_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+set markers 0
+set stream [open $build_dir/reports/7_route_drc.rpt]
+while {[gets $stream line] >= 0} {
+  if {[string match "violation type*" $line]} { incr markers }
+}
+close $stream
+puts "detailed route: $markers violations"
+
+# Fill every row
+# Plain fillers only, because decaps placed after routing can break spacing
+# to the routed M1.
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+write_db $build_dir/7_route.odb
+write_def $build_dir/7_route.def
+write_verilog $build_dir/7_route.v
+
+# Routed timing
+# Extraction drops the router's patches, so it comes after the database
+# and DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/7_route.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+lappend summary [slack_summary "routed, extracted:"]
+
+# Reports
+set report [open $build_dir/reports/7_route_summary.txt w]
+puts $report [join $summary \n]
+set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
+puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
+puts $report "detailed route violations $markers"
+puts $report "runtime [expr {[clock seconds] - $start}] s"
+close $report
+puts [exec cat $build_dir/reports/7_route_summary.txt]
+
+report_checks -path_group bypass -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/reports/7_route_bypass.rpt
+report_checks -scenes slow -group_path_count 5 -format full_clock_expanded > $build_dir/reports/7_route_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $build_dir/reports/7_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/7_route_electrical.rpt
+file delete $build_dir/reports/7_route_clock.rpt
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner -digits 1 >> $build_dir/reports/7_route_clock.rpt
+  report_clock_skew -hold -scenes $corner -digits 1 >> $build_dir/reports/7_route_clock.rpt
+  report_clock_latency -scenes $corner -digits 1 >> $build_dir/reports/7_route_clock.rpt
+}
