@@ -51,3 +51,14 @@ ci-flow:
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
+
+# Own checks beside sign-off: scan shift, unknowns after reset, targets
+.PHONY: scan-sim xprop targets
+scan-sim:
+	scripts/scan_shift $(BUILD)/flow/5_place.odb
+
+xprop:
+	scripts/xprop_reset
+
+targets:
+	scripts/measure_targets
