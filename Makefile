@@ -6,7 +6,7 @@ SIGNOFF := signoff run signoff/veu_slice.toml
 FLOW := $(MAKE) -f flow/Makefile BUILD=$(BUILD)/flow THREADS=$(THREADS)
 
 .PHONY: test model-test cases cases-check function ci ci-function ci-flow early \
-        synth place flow check signoff clean
+        synth place check cts route handoff signoff clean
 
 # Tests named in the README
 test: model-test cases-check function
@@ -34,6 +34,24 @@ place:
 
 check:
 	$(FLOW) check
+
+cts:
+	$(FLOW) cts
+
+route:
+	$(FLOW) route
+
+# Hand-off views from the routed database: GDS, LEF, Liberty per corner,
+# netlist, SPEF and SDC (build/flow/final.* and build/flow/views/)
+handoff:
+	$(FLOW) finish gds views
+
+# The whole sign-off from a clean checkout, then our own checks
+signoff: handoff
+	$(SIGNOFF) --out $(BUILD)/signoff/veu_slice
+	scripts/scan_shift $(BUILD)/flow/final.odb
+	scripts/xprop_reset
+	scripts/measure_targets $(BUILD)/flow/final.odb
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/flow/5_place.odb --out $(BUILD)/signoff/early

@@ -79,7 +79,10 @@ set top_supply_layer M9
 # Placement
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set place_density 0.62
+# Near the start utilization, so that the execution band spreads over the
+# whole column. At 0.62 it packed between y = 140 and 200 um, where the
+# operand muxes are, and global routing overflowed there (run r07).
+set place_density 0.52
 set hold_margin 10
 set setup_margin 0
 

@@ -1,6 +1,8 @@
-Run,Stage reached,WNS (ps),TNS (ps),Hold (ps),Overflow,DRC,Cells,Area (um2),Record
-r01,placement,-3903.1,-3903.1,-8.3,not run,not run,50400,7019.3,r01_first_placement.rst
-r02,placement,+2.0,0.0,-10.6,0 (trial route),not run,52895,7361.3,r02_lvt_rvt.rst
-r03,placement,-0.3,-0.3,-11.5,not run,not run,46604,6364.4,r03_flat.rst
-r04,clock tree (r02 netlist),-53.1,-580.0,+10.0,not run,not run,62273 instances,not read,r04_first_tree.rst
-r05,clock tree,-118.3,-555.7,+9.8,not run,not run,46693 placed,6363.6 placed,r05_reset_fanout.rst
+Run,RTL commit,Stage reached,WNS (ps),TNS (ps),Hold (ps),Overflow,DRC,Cells,Area (um2),Record
+r01,c17936f,placement,-3903.1,-3903.1,-8.3,not run,not run,50400,7019.3,r01_first_placement.rst
+r02,a83e065,placement,+2.0,0.0,-10.6,0 (trial route),not run,52895,7361.3,r02_lvt_rvt.rst
+r03,e6c3fa0,placement,-0.3,-0.3,-11.5,not run,not run,46604,6364.4,r03_flat.rst
+r04,a83e065,clock tree (r02 netlist),-53.1,-580.0,+10.0,not run,not run,62273 instances,not read,r04_first_tree.rst
+r05,7536acf,clock tree,-118.3,-555.7,+9.8,not run,not run,46693 placed,6363.6 placed,r05_reset_fanout.rst
+r06,70aba9e,clock tree,+0.8,0.0,+9.9,not run,not run,47256 placed,6466.0 placed,r06_tree_met.rst
+r07,70aba9e,global route (not converged),not timed,not timed,not timed,51301 (no extra iterations),not run,47256 placed,6466.0 placed,r07_route_congestion.rst

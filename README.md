@@ -13,25 +13,36 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r03), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-**Status: not signed off.** The design has been placed and its clock tree tried; routing, GDS and
-a whole `signoff` run are still to come. Open items stand in `signoff/pending`.
+**Status: not signed off.** The slice has been placed and given its clock tree with setup and hold
+met at both corners (run r06). Global routing of that placement overflowed in the operand-mux band
+(run r07), and the run that spreads the placement to fix it is the next step. No routed database,
+GDS, hand-off views or whole `signoff` run exist yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | -0.3 ps placed; -53.1 ps after the first tree (rst_n fan-out) | runs r03, r04 |
-| Bypass path group | no exception, meets the clock | +504.5 ps worst slack, placed | run r03 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | +0.8 ps after the clock tree (estimated wires, not routed) | run r06 |
+| Hold at FF | >= 0 with 8 ps uncertainty | +9.9 ps after the clock tree | run r06 |
+| Bypass path group | no exception, meets the clock | +477.7 ps worst slack after the clock tree | run r06 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
-| Size | about 50,000 cells (estimate) | 46,604 placed cells, 6,364 um2, plus 2,809 um2 SRAM | run r03 |
+| Size | about 50,000 cells (estimate) | 47,256 placed cells, 6,466 um2, plus 2,809 um2 SRAM; 55,666 instances after the tree | runs r06 |
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.76% at start | run r03 |
-| SLVT share | at most 35% of cells | 0.6% | run r03 |
-| Routing | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
+| SLVT share | at most 35% of cells | 0.1% placed | run r06 |
+| Clock tree | (no limit given) | clk 247.9 to 372.0 ps at SS, 124.1 ps skew; ring_clk 126.9 to 154.4 ps | run r06 |
+| Routing | signals M1 to M7, power M8 and M9 | global route overflowed (51,301 before extra iterations) | run r07 |
 | Static IR drop | 3% per rail, 2 mW per SRAM | not run | |
-| Hold at FF | met | not judged before the tree | |
-| Scan | full scan, clock gating throughout | 8 chains on clk (606-607 flops), 1 on ring_clk (73) | run r03 |
-| Mutants | signoff's bars | 30 of 30, and 19 of 20 in control | `make test` |
+| Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
+| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
+| Mutants | signoff's bars | all caught at the default draw, none surviving | `make test` |
 | Coverage | 90% of lines and branches | 605 of 605 lines, 205 of 206 branches | `make test` |
+
+Runs r06 and r07 used the RTL and flow of commit 70aba9e, and r03 the RTL of e6c3fa0 (`runs/`
+has each run's record). The bench, mutant and coverage figures are from `make test` on the current
+commit. The timing figures come from our flow's own sessions with both corners loaded and estimated
+parasitics. Figures that rest on the SRAM's timing view are estimates, because the kit gives that
+view at the typical corner only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70
+early at FF).
 
 ## Tools
 
@@ -45,6 +56,10 @@ design off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
     make place       # synthesis, floorplan, power grid, scan and placement in build/flow
     make check       # floorplan and scan targets on the placed database
     make early       # signoff --early on the placed database
+    make cts route   # clock tree, then global and detailed routing
+    make handoff     # final database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+    make signoff     # everything above from a clean checkout, signoff, and our own checks
+    make scan-sim xprop targets   # our own checks one by one
     make cases       # regenerate tests/cases from the reference model
 
 `make test` is the test command that CI (`.ci/run`) calls as part of `make ci`, which also runs the
