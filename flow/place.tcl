@@ -19,7 +19,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # The scan stage left a rough placement that the chains were stitched by.
 # We refine it rather than start again, so that chain ends stay near their
 # scan pins.
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

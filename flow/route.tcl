@@ -21,16 +21,28 @@ set block [ord::get_db_block]
 # M8 and M9 carry only the grid. M2 holds most of the cell pins' access,
 # so it is derated hardest to keep the detailed router's first passes short.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
+# M3 carried most of the overflow at 63% usage while M5 and M7 ran under 40%
+# (run r09), so it keeps more of its tracks for the global router.
+foreach {layer adjustment} {M2 0.40 M3 0.20 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Global route
-# global_route stops with an error on overflow, after writing the
-# congestion report.
+# Overflow that the global router leaves is handed to the detailed router,
+# and the count goes into the summary, so a congested run is seen and not
+# stopped an hour in.
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/7_route_congestion.rpt
+set overflow_markers 0
+if {[file exists $build_dir/reports/7_route_congestion.rpt]} {
+  set stream [open $build_dir/reports/7_route_congestion.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type*" $line]} { incr overflow_markers }
+  }
+  close $stream
+}
+puts "global route: $overflow_markers congestion markers"
 estimate_parasitics -global_routing
 
 proc slack_summary {label} {
@@ -104,6 +116,7 @@ set report [open $build_dir/reports/7_route_summary.txt w]
 puts $report [join $summary \n]
 set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
 puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
+puts $report "global route congestion markers $overflow_markers"
 puts $report "detailed route violations $markers"
 puts $report "runtime [expr {[clock seconds] - $start}] s"
 close $report

@@ -63,7 +63,9 @@ proc clock_port {iterm} {
 }
 
 # A rough placement to stitch by
-global_placement -density $place_density
+# The operand muxes need more wire than their cell area suggests, so the
+# placer inflates cells where its own estimate of routing demand is high.
+global_placement -density $place_density -routability_driven
 
 proc centre {inst} {
   set box [$inst getBBox]

@@ -79,10 +79,11 @@ set top_supply_layer M9
 # Placement
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
-# Near the start utilization, so that the execution band spreads over the
-# whole column. At 0.62 it packed between y = 140 and 200 um, where the
-# operand muxes are, and global routing overflowed there (run r07).
-set place_density 0.52
+# Standard cells fill about 42% of the core outside the SRAMs, so a target
+# just above that spreads the execution band over the whole column. At 0.62
+# it packed between y = 140 and 200 um, where the operand muxes are, and
+# global routing overflowed there (run r07); at 0.52 it still did (run r08).
+set place_density 0.46
 set hold_margin 10
 set setup_margin 0
 

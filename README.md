@@ -10,19 +10,21 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 
 <img src="doc/images/veu_slice_placed.png" width="120" alt="Placed slice: SRAMs at the bottom against both long edges">
 
-The placed slice (run r03), 67.8 um by 271.1 um of core: the control band at the top, the two
+The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-**Status: not signed off.** The slice has been placed and given its clock tree with setup and hold
-met at both corners (run r06). Global routing of that placement overflowed in the operand-mux band
-(run r07), and the run that spreads the placement to fix it is the next step. No routed database,
-GDS, hand-off views or whole `signoff` run exist yet. Open items stand in `signoff/pending`.
+**Status: not signed off.** The slice is placed on its floorplan and has its clock tree. Setup and
+hold were met at both corners after the tree in run r06. Its global route overflowed in the
+operand-mux band (run r07), and the placement was spread over the whole column to relieve it (runs
+r08 and r09), which left four `rst_n` paths to the far end of the column 12.8 ps short after the
+tree. Routing of r09 is the next step. No routed database, GDS, hand-off views or whole `signoff`
+run exist yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | +0.8 ps after the clock tree (estimated wires, not routed) | run r06 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | +0.8 ps after the clock tree (r06); -12.8 ps on the spread placement (r09); estimated wires, not routed | runs r06, r09 |
 | Hold at FF | >= 0 with 8 ps uncertainty | +9.9 ps after the clock tree | run r06 |
 | Bypass path group | no exception, meets the clock | +477.7 ps worst slack after the clock tree | run r06 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
@@ -30,14 +32,14 @@ GDS, hand-off views or whole `signoff` run exist yet. Open items stand in `signo
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.76% at start | run r03 |
 | SLVT share | at most 35% of cells | 0.1% placed | run r06 |
 | Clock tree | (no limit given) | clk 247.9 to 372.0 ps at SS, 124.1 ps skew; ring_clk 126.9 to 154.4 ps | run r06 |
-| Routing | signals M1 to M7, power M8 and M9 | global route overflowed (51,301 before extra iterations) | run r07 |
+| Routing | signals M1 to M7, power M8 and M9 | global route overflow 51,301 (r07), 29,244 after spreading (r09, placement trial) | runs r07, r09 |
 | Static IR drop | 3% per rail, 2 mW per SRAM | not run | |
 | Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
 | Mutants | signoff's bars | all caught at the default draw, none surviving | `make test` |
 | Coverage | 90% of lines and branches | 605 of 605 lines, 205 of 206 branches | `make test` |
 
-Runs r06 and r07 used the RTL and flow of commit 70aba9e, and r03 the RTL of e6c3fa0 (`runs/`
+Runs r06 to r09 used the RTL of commit 70aba9e, and r03 the RTL of e6c3fa0 (`runs/`
 has each run's record). The bench, mutant and coverage figures are from `make test` on the current
 commit. The timing figures come from our flow's own sessions with both corners loaded and estimated
 parasitics. Figures that rest on the SRAM's timing view are estimates, because the kit gives that
