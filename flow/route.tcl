@@ -65,7 +65,9 @@ set summary [list [slack_summary "global route:"]]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# The incremental pass keeps the first pass's policy on overflow. Without
+# it, the two units of overflow left in r10 stopped the stage (GRT-0116).
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 check_placement -verbose
 lappend summary [slack_summary "after repair_design:"]
