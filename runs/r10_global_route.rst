@@ -24,5 +24,14 @@ Timing on global-route parasitics is far worse than the placement estimate::
   fast: setup WNS -9.4 TNS -11.8 hold WNS -58.4 ps
 
 The congested band forces detours, and the estimate after the tree had no detours. The paths were
-not read before the session ended. Detailed routing was still running, so there are no routed
-figures yet. Setup and hold repair on the routed database is the job of the ECO stage.
+not read. Setup and hold repair on the routed database is the job of the ECO stage.
+
+``repair_design`` then found 475 slew violations on global-route parasitics and fixed them, but the
+incremental global route that follows it stopped the stage::
+
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  Error: route.tcl, 68 GRT-0116
+
+The first global route allowed its overflow to pass to the detailed router and the incremental pass
+did not. The incremental pass now has the same policy. Detailed routing did not start, so there
+are no routed figures yet.

@@ -8,4 +8,4 @@ r06,70aba9e,clock tree,+0.8,0.0,+9.9,not run,not run,47256 placed,6466.0 placed,
 r07,70aba9e,global route (not converged),not timed,not timed,not timed,51301 (no extra iterations),not run,47256 placed,6466.0 placed,r07_route_congestion.rst
 r08,70aba9e,placement; global route trial,+2.8,0.0,-10.9,34530 (no extra iterations),not run,47425,6492.1,r08_density.rst
 r09,70aba9e,clock tree; global route trial,-12.8,-36.3,+7.7,29244 (placement trial),not run,47597 placed,6531.9 placed,r09_spread.rst
-r10,70aba9e,global route (detailed route running),-207.5 (global route),-14585.9,-58.4 (FF),19 (2 markers),not run,47597 placed,6531.9 placed,r10_global_route.rst
+r10,70aba9e,global route (stage stopped at GRT-0116),-207.5 (global route),-14585.9,-58.4 (FF),19 (2 markers),not run,47597 placed,6531.9 placed,r10_global_route.rst

@@ -17,7 +17,7 @@ lanes' execution logic in the middle and the four SRAMs at the bottom against th
 hold were met at both corners after the tree in run r06. Its global route overflowed in the
 operand-mux band (run r07), and the placement was spread over the whole column to relieve it (runs
 r08 and r09), which left four `rst_n` paths to the far end of the column 12.8 ps short after the
-tree. Global routing of r09 now leaves 19 units of overflow, with setup at -207.5 ps on global-route parasitics (run r10); detailed routing and the ECO repair are the next steps. No routed database, GDS, hand-off views or whole `signoff`
+tree. Global routing of r09 now leaves 19 units of overflow, with setup at -207.5 ps on global-route parasitics (run r10). The stage then stopped in its incremental global route, which did not yet allow the same overflow; that is fixed in the script, and detailed routing and the ECO repair are the next steps. No routed database, GDS, hand-off views or whole `signoff`
 run exist yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -32,7 +32,7 @@ run exist yet. Open items stand in `signoff/pending`.
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.76% at start | run r03 |
 | SLVT share | at most 35% of cells | 0.1% placed | run r06 |
 | Clock tree | (no limit given) | clk 247.9 to 372.0 ps at SS, 124.1 ps skew; ring_clk 126.9 to 154.4 ps | run r06 |
-| Routing | signals M1 to M7, power M8 and M9 | global route overflow 51,301 (r07); 19 after spreading and the M3 setting (r10); detailed route not finished | runs r07, r10 |
+| Routing | signals M1 to M7, power M8 and M9 | global route overflow 51,301 (r07); 19 after spreading and the M3 setting (r10); detailed route not run yet | runs r07, r10 |
 | Static IR drop | 3% per rail, 2 mW per SRAM | not run | |
 | Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
