@@ -5,14 +5,20 @@ BUILD := $(CURDIR)/build
 SIGNOFF := signoff run signoff/veu_slice.toml
 FLOW := $(MAKE) -f flow/Makefile BUILD=$(BUILD)/flow THREADS=$(THREADS)
 
-.PHONY: test model-test cases cases-check function ci ci-function ci-flow early \
+.PHONY: test model-test formal cases cases-check function ci ci-function ci-flow early \
         synth place check cts route handoff signoff clean
 
 # Tests named in the README
-test: model-test cases-check function
+test: model-test cases-check formal function
 
 model-test:
 	python3 model/test_fp.py
+
+# Proofs behind coverage exclusions; the negative proof must find its counterexample
+formal:
+	yosys -q -l $(BUILD)/formal.log formal/add_near_carry.ys
+	! yosys -q -l $(BUILD)/formal_negative.log formal/add_near_carry_negative.ys >/dev/null 2>&1
+	grep -q 'model found: FAIL' $(BUILD)/formal_negative.log
 
 cases:
 	python3 model/gen_cases.py
@@ -47,11 +53,15 @@ handoff:
 	$(FLOW) finish gds views
 
 # The whole sign-off from a clean checkout, then our own checks
+# Every check runs even when an earlier one fails, and the target fails
+# if any of them did.
 signoff: handoff
-	$(SIGNOFF) --out $(BUILD)/signoff/veu_slice
-	scripts/scan_shift $(BUILD)/flow/final.odb
-	scripts/xprop_reset
-	scripts/measure_targets $(BUILD)/flow/final.odb
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/veu_slice || status=1; \
+	scripts/scan_shift $(BUILD)/flow/final.odb || status=1; \
+	scripts/xprop_reset || status=1; \
+	scripts/measure_targets $(BUILD)/flow/final.odb || status=1; \
+	exit $$status
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/flow/5_place.odb --out $(BUILD)/signoff/early
@@ -60,7 +70,7 @@ early: place
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: model-test cases-check
+ci-function: model-test cases-check formal
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/function
 
 ci-flow:

@@ -12,37 +12,49 @@ PYTHON_EXE ?= python3
 
 export BUILD THREADS FLOW_HOME
 
+# As in flow/Makefile, a stage reruns when its sources' content changes
+$(eval $(call stamp,cts,$(FLOW)/cts.tcl $(SETTINGS)))
+$(eval $(call stamp,groute,$(FLOW)/groute.tcl $(SETTINGS)))
+$(eval $(call stamp,route,$(FLOW)/route.tcl $(SETTINGS)))
+$(eval $(call stamp,eco,$(FLOW)/eco.tcl $(SETTINGS)))
+$(eval $(call stamp,finish,$(FLOW)/finish.tcl $(SETTINGS)))
+$(eval $(call stamp,views,$(FLOW)/views.tcl $(SETTINGS)))
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow fast
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts groute route eco finish gds views
 cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_1_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco.odb
-finish: $(BUILD)/final.gds views
+finish: $(BUILD)/final.gds views $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/veu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/veu_slice_$(corner).lib)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(FLOW)/cts.tcl $(SETTINGS)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(STAMPS)/cts.sum
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/6_cts.log $(FLOW)/cts.tcl
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(FLOW)/route.tcl $(SETTINGS)
+$(BUILD)/7_1_groute.odb: $(BUILD)/6_cts.odb $(STAMPS)/groute.sum
+	$(OPENROAD) -log $(BUILD)/logs/7_1_groute.log $(FLOW)/groute.tcl
+
+$(BUILD)/7_route.odb: $(BUILD)/7_1_groute.odb $(STAMPS)/route.sum
 	$(OPENROAD) -log $(BUILD)/logs/7_route.log $(FLOW)/route.tcl
 
-$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb $(FLOW)/eco.tcl $(SETTINGS)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb $(STAMPS)/eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_eco.log $(FLOW)/eco.tcl
 
 # Final database, DEF, netlist, SDC, abstract and parasitics
-$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(FLOW)/finish.tcl $(SETTINGS)
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/9_finish.log $(FLOW)/finish.tcl
 
 $(BUILD)/final.def $(VIEWS)/veu_slice.lef: $(BUILD)/final.odb
 
 # One session a corner, so that each Liberty view has only its own corner's
 # clock-to-output
-$(VIEWS)/veu_slice_%.lib: $(BUILD)/final.odb $(FLOW)/views.tcl $(SETTINGS)
+$(VIEWS)/veu_slice_%.lib: $(BUILD)/final.odb $(STAMPS)/views.sum
 	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/9_views_$*.log $(FLOW)/views.tcl
 
 # GDS
@@ -70,3 +82,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/9_stream.log 2>&1 || \
 	  { tail -20 $(BUILD)/logs/9_stream.log; rm -f $@; exit 1; }
 	grep -E '^\[(INFO|WARNING|ERROR)\]' $(BUILD)/logs/9_stream.log | grep -v "^\[INFO\] '" | tail -5
+
+# Routed layout picture
+$(BUILD)/final.png: $(BUILD)/final.def $(STAMPS)/image.sum
+	$(KLAYOUT) -zz -r $(FLOW)/image.py -rd def_file=$(BUILD)/final.def -rd png=$@ -rd wires=1

@@ -20,10 +20,11 @@ view.load_layout(def_file, options, True)  # noqa: F821 (set by -rd)
 view.max_hier()
 view.zoom_fit()
 
-# Cells and SRAM outlines with the power grid, signal wires left out
+# Cells and SRAM outlines with the power grid, and signal wires when the
+# caller asks for them (-rd wires=1, for a routed DEF)
+hidden = ("LABEL",) if globals().get("wires") == "1" else ("NET", "VIA", "LABEL")
 for layer in view.each_layer():
-    name = layer.source
-    layer.visible = not any(tag in name for tag in ("NET", "VIA", "LABEL"))
+    layer.visible = not any(tag in layer.source for tag in hidden)
 view.set_config("background-color", "#ffffff")
 view.save_image(png, 600, 2400)  # noqa: F821
 print("wrote", png)  # noqa: F821

@@ -1,49 +1,18 @@
-# Routing: global route, repair, detailed route, fill
+# Detailed routing of the global route, fill and extraction
 
 source [file join [file dirname [info script]] settings.tcl]
 read_kit
-read_db $build_dir/6_cts.odb
+read_db $build_dir/7_1_groute.odb
 set_estimates
 set_wire_rc -clock -layer M5
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set start [clock seconds]
-
-# Constraints once the wires have an estimate
-# The SDC measures the mean register arrival for the port budgets when it
-# is read, so it comes after the parasitics.
-estimate_parasitics -placement
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+if {![grt::have_routes]} {
+  error "7_1_groute.odb holds no global route"
+}
 set ::clock_tree_built 1
 read_constraints
-
-set block [ord::get_db_block]
-
-# Layers and capacity
-# M8 and M9 carry only the grid. M2 holds most of the cell pins' access,
-# so it is derated hardest to keep the detailed router's first passes short.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# M3 carried most of the overflow at 63% usage while M5 and M7 ran under 40%
-# (run r09), so it keeps more of its tracks for the global router.
-foreach {layer adjustment} {M2 0.40 M3 0.20 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Global route
-# Overflow that the global router leaves is handed to the detailed router,
-# and the count goes into the summary, so a congested run is seen and not
-# stopped an hour in.
-pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $build_dir/reports/7_route_congestion.rpt
-set overflow_markers 0
-if {[file exists $build_dir/reports/7_route_congestion.rpt]} {
-  set stream [open $build_dir/reports/7_route_congestion.rpt]
-  while {[gets $stream line] >= 0} {
-    if {[string match "violation type*" $line]} { incr overflow_markers }
-  }
-  close $stream
-}
-puts "global route: $overflow_markers congestion markers"
-estimate_parasitics -global_routing
 
 proc slack_summary {label} {
   set line $label
@@ -55,22 +24,20 @@ proc slack_summary {label} {
   puts $line
   return $line
 }
-set summary [list [slack_summary "global route:"]]
-
-# Slew and capacitance on global-route parasitics
-# Only moved and new cells are routed again, in incremental global route.
-# Setup and hold are repaired in the ECO stage on extracted parasitics:
-# repair_timing under incremental global route stopped here with an edge
-# usage underflow (GRT-0228).
-repair_design
-global_route -start_incremental
-detailed_placement
-# The incremental pass keeps the first pass's policy on overflow. Without
-# it, the two units of overflow left in r10 stopped the stage (GRT-0116).
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-check_placement -verbose
-lappend summary [slack_summary "after repair_design:"]
+set summary {}
+set stream [open $build_dir/reports/7_1_groute_summary.txt]
+while {[gets $stream line] >= 0} {
+  if {[string match "*slack*" $line] || [string match "*: *setup*" $line]} { lappend summary $line }
+}
+close $stream
+set overflow_markers 0
+if {[file exists $build_dir/reports/7_1_groute_congestion_repair.rpt]} {
+  set stream [open $build_dir/reports/7_1_groute_congestion_repair.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type*" $line]} { incr overflow_markers }
+  }
+  close $stream
+}
 
 # Detailed route
 detailed_route \

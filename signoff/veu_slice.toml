@@ -48,5 +48,11 @@ from = ["ring.node.update_word"]
 to = ["ring.config_status.cfg_scale", "ring.config_status.flags"]
 reason = "UPDATE word held while update_request is high; applied after update_request_sync"
 
+# Coverage
+[[coverage.exclude]]
+module = "veu_add_lane"
+text = ["near_exp_final = near_rounded[24]"]
+reason = "the near-path round-up never carries out: a near-path difference is below 1.5 in the larger operand's scale, and a far-path aligned value has bit 24 clear, bits 2 and 1 clear, or a clear sticky bit, so no value loaded into e2_small sets bits 24 to 0; proved over all operands and operations by formal/add_near_carry.ys"
+
 [power]
 workload = "case=workload"
