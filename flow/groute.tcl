@@ -1,4 +1,4 @@
-# Global routing: global route, electrical and timing repair on its parasitics
+# Global routing and electrical repair on its parasitics
 
 source [file join [file dirname [info script]] settings.tcl]
 read_kit
@@ -69,20 +69,10 @@ estimate_parasitics -global_routing
 check_placement -verbose
 lappend summary [slack_summary "after repair_design:"]
 
-# Setup and hold on global-route parasitics
-# repair_timing keeps its own incremental global route for the nets it
-# changes; called inside a start/end pair of ours it stopped with an edge
-# usage underflow (GRT-0228, run r10), so it runs between the pairs.
-# Repair here costs less than on the routed database, where every touched
-# net is routed again in detail.
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/7_1_groute_congestion_repair.rpt
-estimate_parasitics -global_routing
-check_placement -verbose
-lappend summary [slack_summary "after repair_timing:"]
+# Setup and hold are repaired in the ECO stage on extracted parasitics.
+# repair_timing on global-route parasitics, run between the incremental
+# pairs as the stock flow does, had not finished its first reporting
+# interval of the 252 failing endpoints after 25 minutes (run r11).
 
 write_db $build_dir/7_1_groute.odb
 

@@ -31,8 +31,8 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set overflow_markers 0
-if {[file exists $build_dir/reports/7_1_groute_congestion_repair.rpt]} {
-  set stream [open $build_dir/reports/7_1_groute_congestion_repair.rpt]
+if {[file exists $build_dir/reports/7_1_groute_congestion.rpt]} {
+  set stream [open $build_dir/reports/7_1_groute_congestion.rpt]
   while {[gets $stream line] >= 0} {
     if {[string match "violation type*" $line]} { incr overflow_markers }
   }
