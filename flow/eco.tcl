@@ -12,9 +12,12 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
+# Nets that a repair changes lose their extracted parasitics and fall back
+# to the placement estimate, which is set up before the SPEF is read.
 proc extract {spef} {
   extract_parasitics -ext_model_file $::rules
   write_spef $spef
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -39,72 +42,104 @@ set ::clock_tree_built 1
 read_constraints
 set summary [list [slack_summary "before:"]]
 
-# Cells as routed, fill aside
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair
-# Pin swaps and buffer removal change nets without a new or resized cell
-# to show it, so both are left out here.
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -skip_pin_swap -skip_buffer_removal
-
-# Only new and resized cells move in legalization
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} continue
-  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of every net on a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+# Rounds of repair on extracted parasitics
+# Each round repairs, legalizes only new and resized cells, drops the wires
+# of every net on a changed cell and routes them again, then extracts. It
+# stops once setup and hold are met at both corners or after the last round.
+# One round is run while detailed routing is held to its first pass.
+proc met {} {
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      return 0
+    }
   }
+  return 1
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set changed [expr {[llength [$block getInsts]] - [dict size $placed]}]
-puts "eco: [dict size $touched] nets rerouted, $changed cells added"
 
-# Routing, only when something changed
-# Global routing runs whole rather than incrementally around the repair,
-# which stopped with an edge usage underflow (GRT-0228) at the route stage.
-# The detailed router keeps the wires that are left and routes the rest.
+set rounds 1
+set touched_total 0
 set markers 0
-if {[dict size $touched]} {
-  foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
+set start_insts [llength [$block getInsts]]
+for {set round 1} {$round <= $rounds && ![met]} {incr round} {
+  remove_fillers
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
-  detailed_route \
+
+  # Incremental global routing keeps the routed nets' guides; where the
+  # database holds none the round routes globally in full.
+  set incremental [expr {![catch {global_route -start_incremental} message]}]
+  if {!$incremental} { puts "eco: no incremental global route ($message)" }
+
+  # Pin swaps and buffer removal change nets without a new or resized cell
+  # to show it, so both are left out here.
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -skip_pin_swap -skip_buffer_removal
+
+  # Only new and resized cells move in legalization
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net on a new, resized or moved cell
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  incr touched_total [dict size $touched]
+  puts "eco round $round: [dict size $touched] nets rerouted"
+  if {![dict size $touched]} {
+    if {$incremental} { global_route -end_incremental -allow_congestion }
+    break
+  }
+
+  # The detailed router keeps the wires that are left and routes the rest,
+  # in one pass as the route stage does
+  if {$incremental} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    foreach {layer adjustment} {M2 0.40 M3 0.20 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 30 -allow_congestion
+  }
+  detailed_route -droute_end_iter 1 \
     -output_drc $build_dir/reports/8_eco_drc.rpt \
     -verbose 1
+  set markers 0
   set stream [open $build_dir/reports/8_eco_drc.rpt]
   while {[gets $stream line] >= 0} {
     if {[string match "violation type*" $line]} { incr markers }
   }
   close $stream
+
+  extract $build_dir/8_eco.spef
+  lappend summary [slack_summary "after round $round:"]
 }
+set changed [expr {[llength [$block getInsts]] - $start_insts}]
 
 # Fill and supplies
+remove_fillers
 set fillers {}
 foreach vt $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -123,7 +158,7 @@ lappend summary [slack_summary "after:"]
 
 set report [open $build_dir/reports/8_eco_summary.txt w]
 puts $report [join $summary \n]
-puts $report "nets rerouted [dict size $touched], cells added $changed, detailed route violations $markers"
+puts $report "nets rerouted $touched_total, cells added $changed, detailed route violations $markers"
 set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
 puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
 puts $report "runtime [expr {[clock seconds] - $start}] s"
