@@ -2,6 +2,8 @@
 // the low bits of its due count and re-enters the unit's first chain register at the end of the
 // cycle in which the restore count equals its due count. Offsets are distinct per unit, so two
 // held results never share a slot. A handler result that meets a held one is dropped and flagged.
+// The match is registered from the slot's next state and the next restore count, which takes the
+// count's decode off the path into the scoreboard.
 
 module veu_drain_store #(
   parameter int INDEX_BITS = 2,
@@ -10,7 +12,7 @@ module veu_drain_store #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic [2:0]            restore_count,
+  input  logic [2:0]            restore_count_next,
   input  logic                  arrive_valid,
   input  logic [3:0]            arrive_dst,
   input  logic [2:0]            arrive_due,
@@ -35,21 +37,28 @@ module veu_drain_store #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
     logic                  hit;
+    logic                  valid_next;
+    logic [2:INDEX_BITS]   due_next;
     logic                  valid_q;
+    logic                  match_q;
     logic [3:0]            dst_q;
     logic [2:INDEX_BITS]   due_q;
     logic [WIDTH-1:0]      data_q;
 
-    // slot choice and re-injection match
+    // slot choice
     assign hit = (arrive_due % 3'(SLOTS)) == 3'(s);
-    assign match[s] = slot_valid[s] & ((restore_count % 3'(SLOTS)) == 3'(s)) & (restore_count[2:INDEX_BITS] == slot_due[s]);
     assign write[s] = arrive_valid & hit & ~(slot_valid[s] & ~match[s]);
     assign reject[s] = arrive_valid & hit & slot_valid[s] & ~match[s];
 
-    // The valid flop runs on the free clock, so a reset inside a handler clears it without
-    // the late rst_n reaching the gate's enable.
+    // next slot state
+    assign valid_next = rst_n & (write[s] | (valid_q & ~match[s]));
+    assign due_next = write[s] ? arrive_due[2:INDEX_BITS] : due_q;
+
+    // The valid and match flops run on the free clock, so a reset inside a handler clears them
+    // without the late rst_n reaching the gate's enable.
     always_ff @(posedge clk) begin
-      valid_q <= rst_n & (write[s] | (valid_q & ~match[s]));
+      valid_q <= valid_next;
+      match_q <= valid_next & ((restore_count_next % 3'(SLOTS)) == 3'(s)) & (restore_count_next[2:INDEX_BITS] == due_next);
     end
 
     veu_clock_gate gate (
@@ -66,6 +75,7 @@ module veu_drain_store #(
     end
 
     assign slot_valid[s] = valid_q;
+    assign match[s] = match_q;
     assign slot_dst[s] = dst_q;
     assign slot_due[s] = due_q;
     assign slot_data[s] = data_q;

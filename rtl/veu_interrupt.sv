@@ -9,6 +9,7 @@ module veu_interrupt (
   input  logic       int_return,
   output logic       take,
   output logic [2:0] restore_count,
+  output logic [2:0] restore_count_next,
   output logic       error
 );
 
@@ -23,14 +24,16 @@ module veu_interrupt (
   // ignored requests
   assign error = (int_take & int_return) | (int_take & handler_active) | (int_return & ~handler_active);
 
+  // next restore count, also read by the drain stores' match registers
+  assign restore_count_next = rst_n ? restore_count + {2'b00, ~handler_active} : 3'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handler_active <= 1'b0;
-      restore_count <= 3'd0;
     end else begin
       handler_active <= handler_active ^ (take | resume);
-      restore_count <= restore_count + {2'b00, ~handler_active};
     end
+    restore_count <= restore_count_next;
   end
 
 endmodule

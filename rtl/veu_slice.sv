@@ -72,6 +72,7 @@ module veu_slice #(
 
   logic                   take;
   logic [2:0]             restore_count;
+  logic [2:0]             restore_count_next;
   logic                   interrupt_error;
 
   logic [6:0][3:0]        read_source;
@@ -120,13 +121,14 @@ module veu_slice #(
 
   // interrupt control
   veu_interrupt interrupt (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .int_take      (int_take),
-    .int_return    (int_return),
-    .take          (take),
-    .restore_count (restore_count),
-    .error         (interrupt_error)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .int_take           (int_take),
+    .int_return         (int_return),
+    .take               (take),
+    .restore_count      (restore_count),
+    .restore_count_next (restore_count_next),
+    .error              (interrupt_error)
   );
 
   // issue register and control pipeline
@@ -185,76 +187,76 @@ module veu_slice #(
     .INDEX_BITS (2),
     .WIDTH      (DATA)
   ) fma_drain (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .restore_count (restore_count),
-    .arrive_valid  (last_valid[0] & last_held[0]),
-    .arrive_dst    (last_dst[0]),
-    .arrive_due    (last_due[0]),
-    .arrive_data   (unit_result[0]),
-    .direct_valid  (unit_valid[0]),
-    .inject_valid  (inject_valid[0]),
-    .inject_dst    (inject_dst[0]),
-    .inject_data   (inject_data[0]),
-    .error         (drain_error[0])
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .restore_count_next (restore_count_next),
+    .arrive_valid       (last_valid[0] & last_held[0]),
+    .arrive_dst         (last_dst[0]),
+    .arrive_due         (last_due[0]),
+    .arrive_data        (unit_result[0]),
+    .direct_valid       (unit_valid[0]),
+    .inject_valid       (inject_valid[0]),
+    .inject_dst         (inject_dst[0]),
+    .inject_data        (inject_data[0]),
+    .error              (drain_error[0])
   );
 
   veu_drain_store #(
     .INDEX_BITS (1),
     .WIDTH      (DATA)
   ) add_drain (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .restore_count (restore_count),
-    .arrive_valid  (last_valid[1] & last_held[1]),
-    .arrive_dst    (last_dst[1]),
-    .arrive_due    (last_due[1]),
-    .arrive_data   (unit_result[1]),
-    .direct_valid  (unit_valid[1]),
-    .inject_valid  (inject_valid[1]),
-    .inject_dst    (inject_dst[1]),
-    .inject_data   (inject_data[1]),
-    .error         (drain_error[1])
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .restore_count_next (restore_count_next),
+    .arrive_valid       (last_valid[1] & last_held[1]),
+    .arrive_dst         (last_dst[1]),
+    .arrive_due         (last_due[1]),
+    .arrive_data        (unit_result[1]),
+    .direct_valid       (unit_valid[1]),
+    .inject_valid       (inject_valid[1]),
+    .inject_dst         (inject_dst[1]),
+    .inject_data        (inject_data[1]),
+    .error              (drain_error[1])
   );
 
   veu_drain_store #(
     .INDEX_BITS (1),
     .WIDTH      (DATA)
   ) ld_drain (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .restore_count (restore_count),
-    .arrive_valid  (last_valid[2] & last_held[2]),
-    .arrive_dst    (last_dst[2]),
-    .arrive_due    (last_due[2]),
-    .arrive_data   (unit_result[2]),
-    .direct_valid  (unit_valid[2]),
-    .inject_valid  (inject_valid[2]),
-    .inject_dst    (inject_dst[2]),
-    .inject_data   (inject_data[2]),
-    .error         (drain_error[2])
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .restore_count_next (restore_count_next),
+    .arrive_valid       (last_valid[2] & last_held[2]),
+    .arrive_dst         (last_dst[2]),
+    .arrive_due         (last_due[2]),
+    .arrive_data        (unit_result[2]),
+    .direct_valid       (unit_valid[2]),
+    .inject_valid       (inject_valid[2]),
+    .inject_dst         (inject_dst[2]),
+    .inject_data        (inject_data[2]),
+    .error              (drain_error[2])
   );
 
   veu_drain_store #(
     .INDEX_BITS (0),
     .WIDTH      (DATA)
   ) cvt_drain (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .restore_count (restore_count),
-    .arrive_valid  (last_valid[3] & last_held[3]),
-    .arrive_dst    (last_dst[3]),
-    .arrive_due    (last_due[3]),
-    .arrive_data   (unit_result[3]),
-    .direct_valid  (unit_valid[3]),
-    .inject_valid  (inject_valid[3]),
-    .inject_dst    (inject_dst[3]),
-    .inject_data   (inject_data[3]),
-    .error         (drain_error[3])
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .restore_count_next (restore_count_next),
+    .arrive_valid       (last_valid[3] & last_held[3]),
+    .arrive_dst         (last_dst[3]),
+    .arrive_due         (last_due[3]),
+    .arrive_data        (unit_result[3]),
+    .direct_valid       (unit_valid[3]),
+    .inject_valid       (inject_valid[3]),
+    .inject_dst         (inject_dst[3]),
+    .inject_data        (inject_data[3]),
+    .error              (drain_error[3])
   );
 
   // scoreboard and source selects
