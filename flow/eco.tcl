@@ -46,7 +46,6 @@ set summary [list [slack_summary "before:"]]
 # Each round repairs, legalizes only new and resized cells, drops the wires
 # of every net on a changed cell and routes them again, then extracts. It
 # stops once setup and hold are met at both corners or after the last round.
-# One round is run while detailed routing is held to its first pass.
 proc met {} {
   foreach corner {slow fast} {
     if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
@@ -56,7 +55,7 @@ proc met {} {
   return 1
 }
 
-set rounds 1
+set rounds 2
 set touched_total 0
 set markers 0
 set start_insts [llength [$block getInsts]]
@@ -113,8 +112,7 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     break
   }
 
-  # The detailed router keeps the wires that are left and routes the rest,
-  # in one pass as the route stage does
+  # The detailed router keeps the wires that are left and routes the rest
   if {$incremental} {
     global_route -end_incremental -allow_congestion
   } else {
@@ -123,7 +121,7 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     }
     global_route -congestion_iterations 30 -allow_congestion
   }
-  detailed_route -droute_end_iter 1 \
+  detailed_route \
     -output_drc $build_dir/reports/8_eco_drc.rpt \
     -verbose 1
   set markers 0

@@ -40,13 +40,11 @@ if {[file exists $build_dir/reports/7_1_groute_congestion.rpt]} {
 }
 
 # Detailed route
-# The router stops after its first pass. In the congested column that pass
-# took 68 minutes and left 47,834 violations, and the first repair pass had
-# done a tenth of the die after 9 minutes (run r12), so a full run does not
-# fit a working day. The violations stay in the reports and in the list of
-# misses until the congestion is relieved.
-set detail_route_end_iteration 1
-detailed_route -droute_end_iter $detail_route_end_iteration \
+# On the congested column of run r12 the first pass took 68 minutes and
+# left 47,834 violations, and the next pass had done a tenth of the die in
+# 9 minutes. Once the drain-store match was registered the global route
+# came out without overflow, and the router runs to its own end again.
+detailed_route \
   -output_drc $build_dir/reports/7_route_drc.rpt \
   -output_maze $build_dir/logs/7_route_maze.log \
   -drc_report_iter_step 5 \
