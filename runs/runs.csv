@@ -9,3 +9,6 @@ r07,70aba9e,global route (not converged),not timed,not timed,not timed,51301 (no
 r08,70aba9e,placement; global route trial,+2.8,0.0,-10.9,34530 (no extra iterations),not run,47425,6492.1,r08_density.rst
 r09,70aba9e,clock tree; global route trial,-12.8,-36.3,+7.7,29244 (placement trial),not run,47597 placed,6531.9 placed,r09_spread.rst
 r10,70aba9e,global route (stage stopped at GRT-0116),-207.5 (global route),-14585.9,-58.4 (FF),19 (2 markers),not run,47597 placed,6531.9 placed,r10_global_route.rst
+r11,70aba9e,global route; repair_timing stopped,-273.9 (global route),-33315.1,-62.1 (FF),19 (2 markers),not run,47597 placed,6531.9 placed,r11_groute_repair.rst
+r12,70aba9e,detailed route first pass (stopped),not timed,not timed,not timed,19 (2 markers),47834 (first pass),47597 placed,6531.9 placed,r12_detailed_route.rst
+r13,0e62c94,global route,-34.5 (global route),-1273.1,-14.2 (FF),0,see routed rows,47233 placed,6456.1 placed,r13_registered_match.rst
