@@ -16,6 +16,7 @@ model-test:
 
 # Proofs behind coverage exclusions; the negative proof must find its counterexample
 formal:
+	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/formal.log formal/add_near_carry.ys
 	! yosys -q -l $(BUILD)/formal_negative.log formal/add_near_carry_negative.ys >/dev/null 2>&1
 	grep -q 'model found: FAIL' $(BUILD)/formal_negative.log
