@@ -6,7 +6,7 @@ SIGNOFF := signoff run signoff/veu_slice.toml
 FLOW := $(MAKE) -f flow/Makefile BUILD=$(BUILD)/flow THREADS=$(THREADS)
 
 .PHONY: test model-test formal cases cases-check function ci ci-function ci-flow early \
-        synth place check cts route handoff signoff clean
+        synth place check cts route eco handoff signoff clean
 
 # Tests named in the README
 test: model-test cases-check formal function
@@ -47,6 +47,9 @@ cts:
 
 route:
 	$(FLOW) route
+
+eco:
+	$(FLOW) eco
 
 # Hand-off views from the routed database: GDS, LEF, Liberty per corner,
 # netlist, SPEF and SDC (build/flow/final.* and build/flow/views/)

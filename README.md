@@ -13,38 +13,44 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-**Status: not signed off.** The slice is placed on its floorplan and has its clock tree. Setup and
-hold were met at both corners after the tree in run r06. Its global route overflowed in the
-operand-mux band (run r07), and the placement was spread over the whole column to relieve it (runs
-r08 and r09), which left four `rst_n` paths to the far end of the column 12.8 ps short after the
-tree. Global routing of r09 now leaves 19 units of overflow, with setup at -207.5 ps on global-route parasitics (run r10). The stage then stopped in its incremental global route, which did not yet allow the same overflow; that is fixed in the script, and detailed routing and the ECO repair are the next steps. No routed database, GDS, hand-off views or whole `signoff`
-run exist yet. Open items stand in `signoff/pending`.
+**Status: not signed off.** The slice is placed, has its clock tree and is globally routed without
+overflow on RTL commit 0e62c94 (run r13). That commit registers the drain stores' re-injection
+match, which had crossed the column twice each cycle. Before it, the global route overflowed in the
+operand-mux band and setup missed by 273.9 ps on global-route parasitics (run r11), and the first
+detailed-route pass left 47,834 violations after 68 minutes (run r12). After the change the global
+route takes 2.5 minutes and setup misses by 34.5 ps on its parasitics, in operand-to-FMA paths.
+Detailed routing, the ECO, the hand-off views and the whole `signoff` run follow from `make signoff`.
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | +0.8 ps after the clock tree (r06); -12.8 ps on the spread placement (r09); estimated wires, not routed | runs r06, r09 |
-| Hold at FF | >= 0 with 8 ps uncertainty | +9.9 ps after the clock tree | run r06 |
-| Bypass path group | no exception, meets the clock | +477.7 ps worst slack after the clock tree | run r06 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | -16.4 ps after the clock tree, -34.5 ps on global-route parasitics (TNS -1.27 ns) | run r13 |
+| Hold at FF | >= 0 with 8 ps uncertainty | +3.2 ps after the clock tree, -14.2 ps on global-route parasitics | run r13 |
+| Bypass path group | no exception, meets the clock | +401.4 ps worst slack after the clock tree | run r13 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
-| Size | about 50,000 cells (estimate) | 47,256 placed cells, 6,466 um2, plus 2,809 um2 SRAM; 55,666 instances after the tree | runs r06 |
-| Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.76% at start | run r03 |
-| SLVT share | at most 35% of cells | 0.1% placed | run r06 |
-| Clock tree | (no limit given) | clk 247.9 to 372.0 ps at SS, 124.1 ps skew; ring_clk 126.9 to 154.4 ps | run r06 |
-| Routing | signals M1 to M7, power M8 and M9 | global route overflow 51,301 (r07); 19 after spreading and the M3 setting (r10); detailed route not run yet | runs r07, r10 |
-| Static IR drop | 3% per rail, 2 mW per SRAM | not run | |
+| Size | about 50,000 cells (estimate) | 47,233 placed cells, 6,456 um2, plus 2,809 um2 SRAM; 55,571 instances after the tree | run r13 |
+| Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.92% at start (5,911 um2 of synthesized cells) | run r13 |
+| SLVT share | at most 35% of cells | 0.1% placed | run r13 |
+| Clock tree | (no limit given) | clk mean register arrival 333.2 ps at SS, 205.2 ps at FF; ring_clk 132.9 ps at SS | run r13 |
+| Routing | signals M1 to M7, power M8 and M9 | global route without overflow (r13); detailed route of r13 in progress | runs r11 to r13 |
+| Static IR drop | 3% per rail, 2 mW per SRAM | not run on a routed database yet | |
 | Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
-| Mutants | signoff's bars | all caught at the default draw, none surviving | `make test` |
-| Coverage | 90% of lines and branches | 605 of 605 lines, 205 of 206 branches | `make test` |
+| Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 | `make test` |
+| Coverage | 90% of lines and branches | 616 of 616 lines, 210 of 210 branches, one branch excluded with a proof | `make test` |
 
-Runs r06 to r09 used the RTL of commit 70aba9e, and r03 the RTL of e6c3fa0 (`runs/`
-has each run's record). The bench, mutant and coverage figures are from `make test` on the current
-commit. The timing figures come from our flow's own sessions with both corners loaded and estimated
-parasitics. Figures that rest on the SRAM's timing view are estimates, because the kit gives that
-view at the typical corner only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70
-early at FF).
+Runs r11 and r12 used the RTL of commit 70aba9e, and r13 that of 0e62c94 (`runs/` has each run's
+record). The bench, mutant and coverage figures are from the sign-off's function checks on commit
+0e62c94. The timing figures come from our flow's own sessions with both corners loaded. Figures that
+rest on the SRAM's timing view are estimates, because the kit gives that view at the typical corner
+only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70 early at FF).
+
+The one excluded branch is the carry out of the add lane's near-path rounding, which no operands can
+reach. `formal/add_near_carry.ys` proves it with a SAT solver over all operands, and
+`formal/add_near_carry_negative.ys` shows that the same model finds a counterexample to a property
+that does not hold. Both run in `make test`.
 
 ## Tools
 
@@ -54,11 +60,12 @@ design off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
 
 ## Use
 
-    make test        # model self-test, cases up to date, signoff lock, design, bench, mutants, coverage
+    make test        # model self-test, cases up to date, proofs, signoff lock, design, bench, mutants, coverage
     make place       # synthesis, floorplan, power grid, scan and placement in build/flow
     make check       # floorplan and scan targets on the placed database
     make early       # signoff --early on the placed database
     make cts route   # clock tree, then global and detailed routing
+    make eco         # setup and hold repair on the routed database
     make handoff     # final database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC
     make signoff     # everything above from a clean checkout, signoff, and our own checks
     make scan-sim xprop targets   # our own checks one by one
@@ -76,6 +83,7 @@ flow through placement, the floorplan check and `signoff --early`.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `flow/` | SDC, ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | checks of our own that `signoff` does not make |
+| `formal/` | proofs behind coverage exclusions |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records |
