@@ -374,6 +374,23 @@ Buffers, clock gates, scan       6,000
 Total                            about 50,000, with about 5,200 flops
 ===============================  ======================================
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 0e62c94, the first at which the global route of the full slice left no
+overflow (run r13). From then on an RTL change needs a reason from a report, a review or a failing
+test. The outline below is measured on that commit and replaces the planning figures above.
+
+=============================  ==============================================================
+Figure                         Value at commit 0e62c94
+=============================  ==============================================================
+Synthesized cell area          5,911.2 um\ :sup:`2` (46,008 cells)
+Placed cell area               6,456.1 um\ :sup:`2` (47,233 cells, taps left out)
+SRAM area                      2,809.0 um\ :sup:`2` (four fakeram_256x64 of 16.72 x 42.0 um)
+Core                           67.77 x 271.08 um, 47.92% starting utilization, taps included
+Die                            68.85 x 275.40 um
+=============================  ==============================================================
+
 Verification
 ============
 

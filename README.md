@@ -22,6 +22,11 @@ route takes 2.5 minutes and setup misses by 34.5 ps on its parasitics, in operan
 Detailed routing, the ECO, the hand-off views and the whole `signoff` run follow from `make signoff`.
 Open items stand in `signoff/pending`.
 
+**RTL freeze** is declared at commit 0e62c94: 5,911.2 um2 of synthesized cells (46,008 cells),
+6,456.1 um2 placed, 2,809.0 um2 of SRAM, and a core of 67.77 x 271.08 um (die 68.85 x 275.40 um) at
+47.92% starting utilization. A later RTL change needs a reason from a report, a review or a failing
+test (`doc/spec.rst`, section RTL freeze).
+
 ## Targets and results
 
 | Target | Specification | Measured | Where |
