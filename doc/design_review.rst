@@ -6,7 +6,7 @@ Before design work the plan was checked against concrete cases worked step by st
 ordinary operation, limits, errors and mode changes, and the budgets across edges and corners. Each
 row below is a case that broke the plan as first written, with the fix now in the specification and
 the test or run that covers it. Rows A1 to A6 came up later, when the port behaviour was written out
-in full, and row P1 in the first global route of the full slice. They were handled the same way.
+in full, and row A7 in the first global route of the full slice. They were handled the same way.
 
 ===  ==========================================  ========  ================================  ======================
 Row  Failing case                                Severity  Fix                               Covered by
@@ -106,7 +106,7 @@ A6   A result just below the smallest normal     medium    The flush decision is
      had two readings. 0x3F7FFFFF * 0x00800000             the exact result before           the model's self-test
      could give 0x00800000 (flush after                    rounding, for FP32 and FP16
      rounding) or 0 (flush before).                        results.
-P1   The drain stores decoded the restore count  high      Each slot's match is a register   every bench run, runs
+A7   The drain stores decoded the restore count  high      Each slot's match is a register   every bench run, runs
      combinationally, and the match fed the                loaded from the slot's next       r11 and r13
      load chain at the bottom of the column and            state and the next restore
      the scoreboard at the top in one cycle.               count.
