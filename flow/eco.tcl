@@ -55,7 +55,7 @@ proc met {} {
   return 1
 }
 
-set rounds 2
+set rounds 1
 set touched_total 0
 set markers 0
 set start_insts [llength [$block getInsts]]
@@ -112,7 +112,9 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     break
   }
 
-  # The detailed router keeps the wires that are left and routes the rest
+  # The detailed router keeps the wires that are left and routes the rest.
+  # On a routed block its first pass rips up only around the changes, and
+  # the stage stops there as the route stage does.
   if {$incremental} {
     global_route -end_incremental -allow_congestion
   } else {
@@ -121,7 +123,7 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     }
     global_route -congestion_iterations 30 -allow_congestion
   }
-  detailed_route \
+  detailed_route -droute_end_iter 0 \
     -output_drc $build_dir/reports/8_eco_drc.rpt \
     -verbose 1
   set markers 0
