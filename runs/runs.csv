@@ -13,3 +13,4 @@ r11,70aba9e,global route; repair_timing stopped,-273.9 (global route),-33315.1,-
 r12,70aba9e,detailed route first pass (stopped),not timed,not timed,not timed,19 (2 markers),47834 (first pass),47597 placed,6531.9 placed,r12_detailed_route.rst
 r13,0e62c94,global route,-34.5 (global route),-1273.1,-14.2 (FF),0,see routed rows,47233 placed,6456.1 placed,r13_registered_match.rst
 r14,0e62c94,detailed route second pass (stopped),not timed,not timed,not timed,0,27283 (first pass); 19510 (second pass at 70%),47233 placed,6456.1 placed,r14_detailed_route.rst
+r15,0e62c94,detailed route (one pass),-21.9 (routed),-265.3,-20.9 (FF),0,26771,see record,see record,r15_first_layout.rst
