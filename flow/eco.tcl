@@ -12,12 +12,12 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
-# Nets that a repair changes lose their extracted parasitics and fall back
-# to the placement estimate, which is set up before the SPEF is read.
+# A placement estimate set up before the SPEF is read stops the repair with
+# an inconsistent parasitics state (EST-0104, run r15), so repairs work on
+# the extracted parasitics alone.
 proc extract {spef} {
   extract_parasitics -ext_model_file $::rules
   write_spef $spef
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
