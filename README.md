@@ -14,15 +14,17 @@ The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
 **Status: not signed off.** The slice of RTL commit 0e62c94 is placed, has its clock tree, is
-globally routed without overflow (run r13) and has a first detailed route (run r15). That commit
-registers the drain stores' re-injection match, which had crossed the column twice each cycle.
-Before it, the global route overflowed in the operand-mux band and setup missed by 273.9 ps on
-global-route parasitics (run r11), and the first detailed-route pass left 47,834 violations after 68
-minutes (run r12). After it, the global route takes 2.5 minutes, and the first detailed-route pass
-leaves 26,771 violations after about 30 minutes. The router's next full passes take 30 to 45 minutes
-each (run r14), so the route stage stops after the first pass and the violations are listed as
-misses. On that route, with extracted parasitics, setup misses by 21.9 ps at SS (TNS -265.3 ps) and
-hold by 20.9 ps at FF, before the ECO stage. Open items stand in `signoff/pending`.
+globally routed without overflow (run r13) and has a first detailed route with 26,771 violations
+left (run r15). That commit registers the drain stores' re-injection match, which had crossed the
+column twice each cycle. Before it, the global route overflowed in the operand-mux band and setup
+missed by 273.9 ps on global-route parasitics (run r11), and the first detailed-route pass left
+47,834 violations after 68 minutes (run r12). The router's full passes take 30 to 45 minutes each on
+this netlist (run r14), so the route stage stops after the first one and its violations are listed
+as misses. The ECO stage repaired setup and hold on extracted parasitics, but its detailed route
+stopped on a pin without an access point (DRT-1231, run r16), so `make` does not yet reach the final
+database. The whole `signoff` run of this session was made on the r15 database before the ECO,
+finished and streamed by the stage scripts into a folder of its own. Its misses, and the open
+stages, stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit 0e62c94: 5,911.2 um2 of synthesized cells (46,008 cells),
 6,456.1 um2 placed, 2,809.0 um2 of SRAM, and a core of 67.77 x 271.08 um (die 68.85 x 275.40 um) at
@@ -33,22 +35,22 @@ test (`doc/spec.rst`, section RTL freeze).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | -21.9 ps routed and extracted, before the ECO (TNS -265.3 ps); -34.5 ps on global-route parasitics | runs r15, r13 |
-| Hold at FF | >= 0 with 8 ps uncertainty | -20.9 ps routed and extracted, before the ECO | run r15 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: -28.1 ps in func at SS, 33 of 10,295 endpoints (worst `rst_n` to `lsu.load_read[1]`), on the r15 route before the ECO; the ECO's repair estimate +1.0 ps | runs r15, r16 |
+| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -20.9 ps at FF, 222 endpoints, before the ECO; the ECO's repair estimate +10.0 ps with 248 hold buffers | runs r15, r16 |
 | Bypass path group | no exception, meets the clock | +412.2 ps worst slack, routed and extracted | run r15 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
 | Size | about 50,000 cells (estimate) | 47,233 placed cells, 6,456 um2, plus 2,809 um2 SRAM; 55,571 instances after the tree | run r13 |
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.92% at start (5,911 um2 of synthesized cells) | run r13 |
 | SLVT share | at most 35% of cells | 0.1% placed | run r13 |
 | Clock tree | (no limit given) | clk mean register arrival 333.2 ps at SS, 205.2 ps at FF; ring_clk 132.9 ps at SS | run r13 |
-| Routing | signals M1 to M7, power M8 and M9 | global route without overflow (r13); 26,771 detailed-route violations after the first pass | runs r13 to r15 |
-| Static IR drop | 3% per rail, 2 mW per SRAM | not run on a routed database yet | |
+| Routing | signals M1 to M7, power M8 and M9 | global route without overflow (r13); 26,771 detailed-route violations after the first pass, 3,764 shorts in sign-off's routing check | runs r13 to r15 |
+| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.648%, VSS 0.73% at the SRAMs, ideal supplies on the four M9 pins; 32.79 mW total at TT on the workload case | run r15 |
 | Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
 | Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | 616 of 616 lines, 210 of 210 branches, one branch excluded with a proof | `make test` |
 
-Runs r11 and r12 used the RTL of commit 70aba9e, and r13 to r15 that of 0e62c94 (`runs/` has each run's
+Runs r11 and r12 used the RTL of commit 70aba9e, and r13 to r16 that of 0e62c94 (`runs/` has each run's
 record). The bench, mutant and coverage figures are from the sign-off's function checks on commit
 0e62c94. The timing figures come from our flow's own sessions with both corners loaded. Figures that
 rest on the SRAM's timing view are estimates, because the kit gives that view at the typical corner
