@@ -13,6 +13,11 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
+<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r15 with its signal wires">
+
+The routed slice of run r15 (RTL commit 0e62c94) with its signal wires, before the ECO, drawn by
+`flow/image.py` from the final DEF of that run.
+
 **Status: not signed off.** The slice of RTL commit 0e62c94 is placed, has its clock tree, is
 globally routed without overflow (run r13) and has a first detailed route with 26,771 violations
 left (run r15). That commit registers the drain stores' re-injection match, which had crossed the
