@@ -23,8 +23,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays put V6 cuts 34 nm apart and V8 cuts too close for
-# the deck, so the cut pitch is given on those two connections.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# the deck, so the cut pitch is given on those two connections. With 78 nm
+# in both directions the V6 arrays still broke the deck's V6 spacing rules
+# at sign-off (run r15), so the V6 cuts stand 340 nm apart along the M7
+# strap and 80 nm across it.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
