@@ -55,6 +55,48 @@ proc met {} {
   return 1
 }
 
+# Detailed route of the changed nets
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# when a new or moved cell now covers the access points that its old wire
+# left free (run r16, fma_drain.slot[0].data_q[20]/D, seven minutes in).
+# The wires of each net so named are dropped too, and the route starts
+# again; the guides of the global route still hold those nets.
+proc route_pass {} {
+  detailed_route -output_drc $::build_dir/reports/8_eco_drc.rpt -verbose 1
+}
+proc route_changes {} {
+  set attempts 8
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set ::route_log ""
+    if {![catch {tee -variable ::route_log route_pass} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $::route_log] {
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
+      error "eco: DRT-1231 without a pin name in the router's output"
+    }
+    foreach pin $pins {
+      set iterm [$::block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which is not in the database"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: DRT-1231 on $pin, whose net has no wire left to drop"
+      }
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: DRT-1231 on $pin; wire of net [$net getName] dropped (attempt $attempt)"
+    }
+  }
+  error "eco: detailed route stopped at DRT-1231 in each of $attempts attempts"
+}
+
 set rounds 1
 set touched_total 0
 set markers 0
@@ -112,20 +154,15 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     break
   }
 
-  # The detailed router keeps the wires that are left and routes the rest.
-  # On a routed block its first pass rips up only around the changes, and
-  # the stage stops there as the route stage does.
+  # The detailed router keeps the wires that are left and routes the rest,
+  # ripping up only around the changes, and runs to its own end.
   if {$incremental} {
     global_route -end_incremental -allow_congestion
   } else {
-    foreach {layer adjustment} {M2 0.40 M3 0.20 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
+    set_layer_adjustments
     global_route -congestion_iterations 30 -allow_congestion
   }
-  detailed_route -droute_end_iter 0 \
-    -output_drc $build_dir/reports/8_eco_drc.rpt \
-    -verbose 1
+  route_changes
   set markers 0
   set stream [open $build_dir/reports/8_eco_drc.rpt]
   while {[gets $stream line] >= 0} {

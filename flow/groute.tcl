@@ -21,11 +21,7 @@ set block [ord::get_db_block]
 # M8 and M9 carry only the grid. M2 holds most of the cell pins' access,
 # so it is derated hardest to keep the detailed router's first passes short.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# M3 carried most of the overflow at 63% usage while M5 and M7 ran under 40%
-# (run r09), so it keeps more of its tracks for the global router.
-foreach {layer adjustment} {M2 0.40 M3 0.20 M4 0.20 M5 0.20 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layer_adjustments
 
 # Global route
 # Overflow that the global router leaves is handed to the detailed router,

@@ -40,13 +40,12 @@ if {[file exists $build_dir/reports/7_1_groute_congestion.rpt]} {
 }
 
 # Detailed route
-# The router stops after its first pass, which rips up and routes the whole
-# die. The next two passes do the same, and on this netlist each took 30 to
-# 45 minutes at 12 threads with 19,000 to 27,000 violations left (runs r12
-# and r14), so the remaining violations are reported and listed as misses
-# rather than repaired here.
-set detail_route_end_iteration 0
-detailed_route -droute_end_iter $detail_route_end_iteration \
+# The router runs to its own end: the first three passes rip up and route
+# the whole die, the later ones only around the violations left. Stopped
+# after the first pass, r15 left 26,771 violations, which no ECO or
+# sign-off can carry, so the stage is now judged by the passes' counts in
+# its log and the report of the last one.
+detailed_route \
   -output_drc $build_dir/reports/7_route_drc.rpt \
   -output_maze $build_dir/logs/7_route_maze.log \
   -drc_report_iter_step 5 \
