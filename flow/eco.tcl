@@ -113,6 +113,11 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
   set incremental [expr {![catch {global_route -start_incremental} message]}]
   if {!$incremental} { puts "eco: no incremental global route ($message)" }
 
+  # Slew and capacitance first: on the r15 route 320 pins were over the
+  # kit's 320 ps slew limit at SS, and repair_timing leaves those alone.
+  # The margin keeps the repaired pins clear of the limit once rerouted.
+  repair_design -slew_margin 10 -cap_margin 10
+
   # Pin swaps and buffer removal change nets without a new or resized cell
   # to show it, so both are left out here.
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
