@@ -14,9 +14,9 @@ export BUILD THREADS FLOW_HOME
 
 # As in flow/Makefile, a stage reruns when its sources' content changes
 $(eval $(call stamp,cts,$(FLOW)/cts.tcl $(SETTINGS)))
-$(eval $(call stamp,groute,$(FLOW)/groute.tcl $(SETTINGS)))
+$(eval $(call stamp,groute,$(FLOW)/groute.tcl $(FLOW)/routing.tcl $(SETTINGS)))
 $(eval $(call stamp,route,$(FLOW)/route.tcl $(SETTINGS)))
-$(eval $(call stamp,eco,$(FLOW)/eco.tcl $(SETTINGS)))
+$(eval $(call stamp,eco,$(FLOW)/eco.tcl $(FLOW)/routing.tcl $(SETTINGS)))
 $(eval $(call stamp,finish,$(FLOW)/finish.tcl $(SETTINGS)))
 $(eval $(call stamp,views,$(FLOW)/views.tcl $(SETTINGS)))
 

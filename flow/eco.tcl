@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: repair on extracted parasitics, reroute what changed
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 read_kit
 read_db $build_dir/7_route.odb
 set_estimates

@@ -1,6 +1,7 @@
 # Global routing and electrical repair on its parasitics
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 read_kit
 read_db $build_dir/6_cts.odb
 set_estimates

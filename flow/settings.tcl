@@ -76,20 +76,6 @@ set min_routing_layer M2
 set max_routing_layer M7
 set top_supply_layer M9
 
-# Share of each layer's tracks that global routing leaves to the detailed
-# router. With 0.20 on M3 to M5 and 0.15 on M6 and M7, less than the kit's
-# stock 0.25, the global route of r13 had no overflow but its guides packed
-# the layers so full that the detailed router's first pass left 27,283
-# violations after 29 minutes at 12 threads (run r14). The derating is now
-# at least the stock figure on every layer, and M2, which also serves the
-# cells' pin access under the M2 rails, keeps half of its tracks.
-set layer_adjustments {M2 0.50 M3 0.30 M4 0.30 M5 0.30 M6 0.25 M7 0.25}
-proc set_layer_adjustments {} {
-  foreach {layer adjustment} $::layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-
 # Placement
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
