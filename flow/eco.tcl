@@ -99,6 +99,9 @@ proc route_changes {} {
 }
 
 set rounds 1
+set clock_slew_limit 70.0
+set clock_buffer_cell BUFx12f_ASAP7_75t_L
+set clock_buffers 0
 set touched_total 0
 set markers 0
 set start_insts [llength [$block getInsts]]
@@ -113,6 +116,34 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
   # database holds none the round routes globally in full.
   set incremental [expr {![catch {global_route -start_incremental} message]}]
   if {!$incremental} { puts "eco: no incremental global route ($message)" }
+
+  # Clock pins with a slow edge
+  # A register placed far from the rest of its leaf cluster sees the whole
+  # leaf wire at its clock pin: issue.ex_fma_op[2] had 90 ps of slew at SS
+  # after the tree and 75.8 ps at TT on the r15 route, against sign-off's
+  # 60 ps at TT. A clock buffer halfway between the leaf's driver and such a
+  # pin splits the wire. 70 ps at SS stands for 60 ps at TT, from the ratio
+  # of the two corners' slews on the clock pins of r15.
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    set sink [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach term [[$sink getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$sink getAvgXY] ok sink_x sink_y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
+    incr clock_buffers
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    puts [format "eco: %s at %.1f ps; clock buffer eco_clkbuf_%d at (%.2f, %.2f)" \
+      [get_full_name $pin] $slew $clock_buffers $x $y]
+  }
 
   # Slew and capacitance first: on the r15 route 320 pins were over the
   # kit's 320 ps slew limit at SS, and repair_timing leaves those alone.
@@ -201,7 +232,7 @@ lappend summary [slack_summary "after:"]
 
 set report [open $build_dir/reports/8_eco_summary.txt w]
 puts $report [join $summary \n]
-puts $report "nets rerouted $touched_total, cells added $changed, detailed route violations $markers"
+puts $report "nets rerouted $touched_total, cells added $changed (clock buffers $clock_buffers), detailed route violations $markers"
 set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
 puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
 puts $report "runtime [expr {[clock seconds] - $start}] s"
