@@ -100,13 +100,12 @@ proc route_changes {} {
 
 set rounds 1
 set clock_slew_limit 70.0
-set clock_buffer_cell BUFx12f_ASAP7_75t_L
+set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set clock_buffers 0
 set touched_total 0
 set markers 0
 set start_insts [llength [$block getInsts]]
 for {set round 1} {$round <= $rounds && ![met]} {incr round} {
-  remove_fillers
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -139,11 +138,26 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
     set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
     incr clock_buffers
-    insert_buffer -buffer_cell $clock_buffer_cell -load_pins [list $pin] -location [list $x $y] \
-      -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    set buffer [odb::dbInst_create $block $clock_buffer_master eco_clkbuf_$clock_buffers]
+    set leaf [$sink getNet]
+    set branch [odb::dbNet_create $block eco_clknet_$clock_buffers]
+    $branch setSigType CLOCK
+    $sink disconnect
+    $sink connect $branch
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
     puts [format "eco: %s at %.1f ps; clock buffer eco_clkbuf_%d at (%.2f, %.2f)" \
       [get_full_name $pin] $slew $clock_buffers $x $y]
   }
+
+  # The buffers are made in the database, inside the incremental global
+  # route so that their nets get guides, and the detailed placement below
+  # legalizes them. insert_buffer stopped here with a floating-point
+  # exception in the detailed placer's legality check
+  # (dpl::Opendp::pointOffMacro).
+  remove_fillers
 
   # Slew and capacitance first: on the r15 route 320 pins were over the
   # kit's 320 ps slew limit at SS, and repair_timing leaves those alone.
