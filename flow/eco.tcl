@@ -62,8 +62,12 @@ proc met {} {
 # left free (run r16, fma_drain.slot[0].data_q[20]/D, seven minutes in).
 # The wires of each net so named are dropped too, and the route starts
 # again; the guides of the global route still hold those nets.
+# The route stage of r17 came down to 2 violations (M4 spacing) by its
+# 17th pass and held them through the passes after, which the router runs
+# up to its 64th. Around a local change the first passes settle what can
+# be settled, so the ECO's router stops after its 20th.
 proc route_pass {} {
-  detailed_route -output_drc $::build_dir/reports/8_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 20 -output_drc $::build_dir/reports/8_eco_drc.rpt -verbose 1
 }
 proc route_changes {} {
   set attempts 8
