@@ -15,3 +15,4 @@ r13,0e62c94,global route,-34.5 (global route),-1273.1,-14.2 (FF),0,see routed ro
 r14,0e62c94,detailed route second pass (stopped),not timed,not timed,not timed,0,27283 (first pass); 19510 (second pass at 70%),47233 placed,6456.1 placed,r14_detailed_route.rst
 r15,0e62c94,detailed route (one pass),-21.9 (routed),-265.3,-20.9 (FF),0,26771,see record,see record,r15_first_layout.rst
 r16,0e62c94,ECO (detailed route stopped at DRT-1231),+1.0 (repair estimate),0.0 (repair estimate),+10.0 (repair estimate),0,not run,see record,see record,r16_eco.rst
+r17,0e62c94,detailed route to the router's end,-19.4 (routed),-184.3,-24.9 (FF),0,2,47233 placed,6456.1 placed,r17_full_route.rst
