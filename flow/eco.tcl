@@ -63,8 +63,7 @@ proc met {} {
 # The wires of each net so named are dropped too, and the route starts
 # again; the guides of the global route still hold those nets.
 # The route stage of r17 came down to 2 violations (M4 spacing) by its
-# 17th pass and held them through the passes after, which the router runs
-# up to its 64th. Around a local change the first passes settle what can
+# tenth pass and held them through every pass after, up to its 60th. Around a local change the first passes settle what can
 # be settled, so the ECO's router stops after its 20th.
 proc route_pass {} {
   detailed_route -droute_end_iter 20 -output_drc $::build_dir/reports/8_eco_drc.rpt -verbose 1

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 read_kit
-read_db $build_dir/8_eco.odb
+# From the routed database: the ECO stage is not yet in the chain (see
+# flow/backend.mk, run r18).
+read_db $build_dir/7_route.odb
 set start [clock seconds]
 set views $build_dir/views
 file mkdir $views
