@@ -16,3 +16,4 @@ r14,0e62c94,detailed route second pass (stopped),not timed,not timed,not timed,0
 r15,0e62c94,detailed route (one pass),-21.9 (routed),-265.3,-20.9 (FF),0,26771,see record,see record,r15_first_layout.rst
 r16,0e62c94,ECO (detailed route stopped at DRT-1231),+1.0 (repair estimate),0.0 (repair estimate),+10.0 (repair estimate),0,not run,see record,see record,r16_eco.rst
 r17,0e62c94,detailed route to the router's end,-19.4 (routed),-184.3,-24.9 (FF),0,2,47233 placed,6456.1 placed,r17_full_route.rst
+r18,0e62c94,ECO (detailed route stopped),+0.2 (repair estimate),0.0 (repair estimate),+10.0 (repair estimate),0,1215874 at 30% of the first pass,see record,see record,r18_eco.rst
