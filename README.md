@@ -13,23 +13,21 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r15 with its signal wires">
+<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r17 with its signal wires">
 
-The routed slice of run r15 (RTL commit 0e62c94) with its signal wires, before the ECO, drawn by
-`flow/image.py` from the final DEF of that run.
+The routed slice of run r17 (RTL commit 0e62c94) with its signal wires, detailed-routed to the
+router's end, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
 **Status: not signed off.** The slice of RTL commit 0e62c94 is placed, has its clock tree, is
-globally routed without overflow (run r13) and has a first detailed route with 26,771 violations
-left (run r15). That commit registers the drain stores' re-injection match, which had crossed the
-column twice each cycle. Before it, the global route overflowed in the operand-mux band and setup
-missed by 273.9 ps on global-route parasitics (run r11), and the first detailed-route pass left
-47,834 violations after 68 minutes (run r12). The router's full passes take 30 to 45 minutes each on
-this netlist (run r14), so the route stage stops after the first one and its violations are listed
-as misses. The ECO stage repaired setup and hold on extracted parasitics, but its detailed route
-stopped on a pin without an access point (DRT-1231, run r16), so `make` does not yet reach the final
-database. The whole `signoff` run of this session was made on the r15 database before the ECO,
-finished and streamed by the stage scripts into a folder of its own. Its misses, and the open
-stages, stand in `signoff/pending`.
+globally routed without overflow and is detailed-routed to the router's own end with 2 violations
+left (run r17): one M4 spacing marker at each SRAM column, where the upper bank's first read-data
+wire passes the bank below. The router's first three passes take 24 to 47 minutes each on this
+netlist and leave 27,276, 10,629 and 9,391 violations; the passes after work around the violations
+only and reach 2 by the tenth. On extracted parasitics setup misses by 19.4 ps and hold by 24.9 ps.
+The ECO stage repairs both on its own estimate, with 226 buffers for slew, but its detailed route
+rerouted every net over the kept wiring (run r18), so the final database and the hand-off views are
+written from the routed database without the ECO, and the ECO stays open. The misses of the
+sign-off run stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit 0e62c94: 5,911.2 um2 of synthesized cells (46,008 cells),
 6,456.1 um2 placed, 2,809.0 um2 of SRAM, and a core of 67.77 x 271.08 um (die 68.85 x 275.40 um) at
@@ -48,7 +46,7 @@ test (`doc/spec.rst`, section RTL freeze).
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.92% at start (5,911 um2 of synthesized cells) | run r13 |
 | SLVT share | at most 35% of cells | 0.1% placed | run r13 |
 | Clock tree | (no limit given) | clk mean register arrival 333.2 ps at SS, 205.2 ps at FF; ring_clk 132.9 ps at SS | run r13 |
-| Routing | signals M1 to M7, power M8 and M9 | global route without overflow (r13); 26,771 detailed-route violations after the first pass, 3,764 shorts in sign-off's routing check | runs r13 to r15 |
+| Routing | signals M1 to M7, power M8 and M9 | global route without overflow; 2 detailed-route violations (M4 spacing at the stacked SRAMs) after the router's end, from 27,276 after its first pass | run r17 |
 | Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.648%, VSS 0.73% at the SRAMs, ideal supplies on the four M9 pins; 32.79 mW total at TT on the workload case | run r15 |
 | Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
