@@ -17,3 +17,4 @@ r15,0e62c94,detailed route (one pass),-21.9 (routed),-265.3,-20.9 (FF),0,26771,s
 r16,0e62c94,ECO (detailed route stopped at DRT-1231),+1.0 (repair estimate),0.0 (repair estimate),+10.0 (repair estimate),0,not run,see record,see record,r16_eco.rst
 r17,0e62c94,detailed route to the router's end,-19.4 (routed),-184.3,-24.9 (FF),0,2,47233 placed,6456.1 placed,r17_full_route.rst
 r18,0e62c94,ECO (detailed route stopped),+0.2 (repair estimate),0.0 (repair estimate),+10.0 (repair estimate),0,1215874 at 30% of the first pass,see record,see record,r18_eco.rst
+r19,0e62c94,make signoff (final database from the r17 route),-30.0 (sign-off),-212.8,-24.9 (FF),0,2,see record,7009.1 final,r19_signoff.rst

@@ -38,24 +38,25 @@ test (`doc/spec.rst`, section RTL freeze).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: -28.1 ps in func at SS, 33 of 10,295 endpoints (worst `rst_n` to `lsu.load_read[1]`), on the r15 route before the ECO; the ECO's repair estimate +1.0 ps | runs r15, r16 |
-| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -20.9 ps at FF, 222 endpoints, before the ECO; the ECO's repair estimate +10.0 ps with 248 hold buffers | runs r15, r16 |
-| Bypass path group | no exception, meets the clock | +412.2 ps worst slack, routed and extracted | run r15 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: -30.0 ps in func at SS, 27 of 10,295 endpoints (worst `rst_n` to `lsu.load_read[1]`), on the r17 route without the ECO; the ECO's repair estimate +0.2 ps | runs r18, r19 |
+| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -24.9 ps at FF, 223 endpoints, without the ECO; the ECO's repair estimate +10.0 ps | runs r18, r19 |
+| Bypass path group | no exception, meets the clock | +405.1 ps worst slack at SS, routed and extracted | run r19 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
 | Size | about 50,000 cells (estimate) | 47,233 placed cells, 6,456 um2, plus 2,809 um2 SRAM; 55,571 instances after the tree | run r13 |
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.92% at start (5,911 um2 of synthesized cells) | run r13 |
 | SLVT share | at most 35% of cells | 0.1% placed | run r13 |
 | Clock tree | (no limit given) | clk mean register arrival 333.2 ps at SS, 205.2 ps at FF; ring_clk 132.9 ps at SS | run r13 |
 | Routing | signals M1 to M7, power M8 and M9 | global route without overflow; 2 detailed-route violations (M4 spacing at the stacked SRAMs) after the router's end, from 27,276 after its first pass | run r17 |
-| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.648%, VSS 0.73% at the SRAMs, ideal supplies on the four M9 pins; 32.79 mW total at TT on the workload case | run r15 |
+| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.701%, VSS 0.778% at the SRAMs, ideal supplies on the four M9 pins; 32.8 mW total at TT on the workload case | run r19 |
 | Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
 | Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | 616 of 616 lines, 210 of 210 branches, one branch excluded with a proof | `make test` |
 
-Runs r11 and r12 used the RTL of commit 70aba9e, and r13 to r16 that of 0e62c94 (`runs/` has each run's
+Runs r11 and r12 used the RTL of commit 70aba9e, and r13 to r19 that of 0e62c94 (`runs/` has each run's
 record). The bench, mutant and coverage figures are from the sign-off's function checks on commit
-0e62c94. The timing figures come from our flow's own sessions with both corners loaded. Figures that
+0e62c94. Sign-off figures come from the whole `signoff run` of `make signoff` (run r19); the others
+from our flow's own sessions with both corners loaded. Figures that
 rest on the SRAM's timing view are estimates, because the kit gives that view at the typical corner
 only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70 early at FF).
 
@@ -77,7 +78,7 @@ design off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
     make check       # floorplan and scan targets on the placed database
     make early       # signoff --early on the placed database
     make cts route   # clock tree, then global and detailed routing
-    make eco         # setup and hold repair on the routed database
+    make eco         # slew, setup and hold repair on the routed database (not yet in the chain: run r18)
     make handoff     # final database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC
     make signoff     # everything above from a clean checkout, signoff, and our own checks
     make scan-sim xprop targets   # our own checks one by one
