@@ -36,3 +36,12 @@ and the 1,150 LVS shorts with the finished route. The figures:
 Verdict: SIGNOFF FAIL, with routing, slack, clocks, electrical and record on the list of misses
 and the other failures on its stale rows. The list now holds only the five real misses. A second
 run with ``--record`` writes the row of ``runs/signoff.csv``.
+
+Our own checks in the same ``make signoff``: the scan shift simulation passed through all 9 chains
+of the final netlist (8 on ``clk`` with 609 or 610 flops, 1 on ``ring_clk`` with 73), the four-state
+reset simulation passed, and ``scripts/measure_targets`` passed: starting utilization 47.92%,
+aspect 4.000 for core and die, SLVT share 0.51% (267 of 52,788 cells), 0 of 451 pins off their
+edge, the SRAMs mirrored (MY) on the west and unmirrored (R0) on the east, signal wires on M7 at
+most. It measured clk insertion of 301.4 to 479.7 ps at SS (178.3 ps of spread over all registers,
+gated ones included) against 40.8 ps of skew at the port registers in sign-off's clocks check.
+``make signoff`` exited with status 2 after the sign-off's FAIL.

@@ -44,12 +44,12 @@ test (`doc/spec.rst`, section RTL freeze).
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
 | Size | about 50,000 cells (estimate) | 47,233 placed cells, 6,456 um2, plus 2,809 um2 SRAM; 55,571 instances after the tree | run r13 |
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.92% at start (5,911 um2 of synthesized cells) | run r13 |
-| SLVT share | at most 35% of cells | 0.1% placed | run r13 |
+| SLVT share | at most 35% of cells | 0.51% of the final cells (267 of 52,788) | run r19, `scripts/measure_targets` |
 | Clock tree | (no limit given) | clk mean register arrival 333.2 ps at SS, 205.2 ps at FF; ring_clk 132.9 ps at SS | run r13 |
 | Routing | signals M1 to M7, power M8 and M9 | global route without overflow; 2 detailed-route violations (M4 spacing at the stacked SRAMs) after the router's end, from 27,276 after its first pass | run r17 |
 | Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.701%, VSS 0.778% at the SRAMs, ideal supplies on the four M9 pins; 32.8 mW total at TT on the workload case | run r19 |
-| Scan | full scan, clock gating throughout | 8 chains on clk (608-609 flops), 1 on ring_clk (73); shift simulation passes | `make scan-sim` |
-| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | `make xprop` |
+| Scan | full scan, clock gating throughout | 8 chains on clk (609-610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r19, `make scan-sim` |
+| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state); passes in run r19 | `make xprop` |
 | Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | 616 of 616 lines, 210 of 210 branches, one branch excluded with a proof | `make test` |
 
