@@ -32,6 +32,12 @@ way into its first pass it counted 1,215,874 violations at 29 GB after 9 minutes
 
 It was stopped. The wires of the 2,289 changed nets had been dropped; the router nonetheless
 routed all nets again on top of the wiring that stayed. The cause was not found in this session.
+What the log shows: ``global_route -start_incremental`` printed nothing in this fresh session,
+``global_route -end_incremental`` ended with ``GRT-0115`` (finished with congestion), and the
+detailed router then read over 500,000 guides. The routed database holds a guide for every net (a
+count over its first 5,001 nets found all of them with guides), so the global router may have
+routed every net again in its incremental pass instead of taking the stored guides. That is a
+reading of the log, not a tested cause.
 
 Decision: the final database, the hand-off views and the sign-off come from the routed database of
 r17 (``flow/backend.mk``), and the ECO stage remains a target of its own, listed as open. Its
