@@ -45,3 +45,9 @@ edge, the SRAMs mirrored (MY) on the west and unmirrored (R0) on the east, signa
 most. It measured clk insertion of 301.4 to 479.7 ps at SS (178.3 ps of spread over all registers,
 gated ones included) against 40.8 ps of skew at the port registers in sign-off's clocks check.
 ``make signoff`` exited with status 2 after the sign-off's FAIL.
+
+A second whole run, ``signoff run signoff/veu_slice.toml --record -j 12`` on the same final
+database with the new list of misses, wrote the 14 figures of ``runs/signoff.csv``. Its verdict was
+SIGNOFF FAIL with 24 checks passed, routing, slack, clocks and electrical open on the list with the
+same figures as above, and record failing only on the list's row for the missing record, which was
+then removed. With that row gone, the five misses are all on the list.
