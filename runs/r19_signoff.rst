@@ -51,3 +51,9 @@ database with the new list of misses, wrote the 14 figures of ``runs/signoff.csv
 SIGNOFF FAIL with 24 checks passed, routing, slack, clocks and electrical open on the list with the
 same figures as above, and record failing only on the list's row for the missing record, which was
 then removed. With that row gone, the five misses are all on the list.
+
+A third whole run (``signoff run signoff/veu_slice.toml -j 8``) on the same final database, with the
+list of misses as committed, ended::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF OPEN veu_slice (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

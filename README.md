@@ -26,10 +26,9 @@ netlist and leave 27,276, 10,629 and 9,391 violations; the passes after work aro
 only and reach 2 by the tenth. On extracted parasitics setup misses by 19.4 ps and hold by 24.9 ps.
 The ECO stage repairs both on its own estimate, with 226 buffers for slew, but its detailed route
 rerouted every net over the kept wiring (run r18), so the final database and the hand-off views are
-written from the routed database without the ECO, and the ECO stays open. The whole sign-off of
-`make signoff` on that database (run r19) passes 24 checks, DRC and LVS among them; routing, slack,
-clocks and electrical stay open with the figures in the table below, and stand in
-`signoff/pending`.
+written from the routed database without the ECO, and the ECO stays open. The whole sign-off on that database (run r19) ends SIGNOFF OPEN: 25 checks pass, DRC, LVS
+and the record among them, and routing, slack, clocks and electrical stay open with the figures in
+the table below, each standing in `signoff/pending`.
 
 **RTL freeze** is declared at commit 0e62c94: 5,911.2 um2 of synthesized cells (46,008 cells),
 6,456.1 um2 placed, 2,809.0 um2 of SRAM, and a core of 67.77 x 271.08 um (die 68.85 x 275.40 um) at
