@@ -46,12 +46,8 @@ $(BUILD)/7_route.odb: $(BUILD)/7_1_groute.odb $(STAMPS)/route.sum
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb $(STAMPS)/eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_eco.log $(FLOW)/eco.tcl
 
-# Final database, DEF, netlist, SDC, abstract and parasitics
-# The final database comes from the routed database. The ECO stage stays a
-# target of its own: its detailed route of run r18 treated every net as
-# unrouted (track assignment of 294,019 vertical wires, over a million
-# violations a third of the way into its first pass) and was stopped.
-$(BUILD)/final.odb: $(BUILD)/7_route.odb $(STAMPS)/finish.sum
+# Final database, DEF, netlist, SDC, abstract and parasitics, from the ECO
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/9_finish.log $(FLOW)/finish.tcl
 
 $(BUILD)/final.def $(VIEWS)/veu_slice.lef: $(BUILD)/final.odb

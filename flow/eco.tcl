@@ -61,10 +61,61 @@ proc met {} {
 # when a new or moved cell now covers the access points that its old wire
 # left free (run r16, fma_drain.slot[0].data_q[20]/D, seven minutes in).
 # The wires of each net so named are dropped too, and the route starts
-# again; the guides of the global route still hold those nets.
+# again with the guides that the routed database held for them.
 # The route stage of r17 came down to 2 violations (M4 spacing) by its
 # tenth pass and held them through every pass after, up to its 60th. Around a local change the first passes settle what can
 # be settled, so the ECO's router stops after its 20th.
+# Guides of the nets that keep their wires
+# The detailed router track-assigns every net that has guides and adds
+# those wires to whatever the net already holds. The routed database keeps
+# the global route's guides on all 52,927 of its nets, so in run r18 every
+# net got a second set of wires (294,019 vertical track-assignment wires,
+# 1,215,874 violations a third of the way into the first pass). Nets that
+# keep their wires therefore lose their guides before the router starts; its
+# first passes then leave them alone and route only the nets without wires.
+# The guides are kept in memory, so that a net whose wire is dropped after
+# DRT-1231 gets them back.
+proc guide_boxes {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $boxes
+}
+proc set_aside_guides {} {
+  set ::kept_guides [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set boxes [guide_boxes $net]
+    if {![llength $boxes]} continue
+    dict set ::kept_guides [$net getName] $boxes
+    $net clearGuides
+  }
+  set routed 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr routed }
+  }
+  puts "eco: guides set aside on [dict size $::kept_guides] nets with wires; $routed nets without wires keep theirs"
+  if {!$routed} {
+    error "eco: no net without a wire has guides, so the router would route nothing"
+  }
+}
+proc restore_guides {net} {
+  if {![dict exists $::kept_guides [$net getName]]} {
+    error "eco: no guides kept for net [$net getName]"
+  }
+  foreach entry [dict get $::kept_guides [$net getName]] {
+    lassign $entry layer via_layer x1 y1 x2 y2 term jumper
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+}
+
 proc route_pass {} {
   detailed_route -droute_end_iter 20 -output_drc $::build_dir/reports/8_eco_drc.rpt -verbose 1
 }
@@ -95,7 +146,8 @@ proc route_changes {} {
         error "eco: DRT-1231 on $pin, whose net has no wire left to drop"
       }
       odb::dbWire_destroy [$net getWire]
-      puts "eco: DRT-1231 on $pin; wire of net [$net getName] dropped (attempt $attempt)"
+      restore_guides $net
+      puts "eco: DRT-1231 on $pin; wire of net [$net getName] dropped, its guides restored (attempt $attempt)"
     }
   }
   error "eco: detailed route stopped at DRT-1231 in each of $attempts attempts"
@@ -216,6 +268,7 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     set_layer_adjustments
     global_route -congestion_iterations 30 -allow_congestion
   }
+  set_aside_guides
   route_changes
   set markers 0
   set stream [open $build_dir/reports/8_eco_drc.rpt]

@@ -2,9 +2,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 read_kit
-# From the routed database: the ECO stage is not yet in the chain (see
-# flow/backend.mk, run r18).
-read_db $build_dir/7_route.odb
+# From the ECO on the routed database
+read_db $build_dir/8_eco.odb
 set start [clock seconds]
 set views $build_dir/views
 file mkdir $views

@@ -74,10 +74,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
   # Memory band
   # Two SRAMs stand flush against each long edge, stacked from the bottom of
-  # the core. Their pins are all on the master's left edge, so the west pair
-  # is mirrored to face the centre channel like the east pair.
+  # the core with $sram_gap between them. Their pins are all on the master's
+  # left edge, so the west pair is mirrored to face the centre channel like
+  # the east pair.
   foreach inst $srams side {west west east east} level {0 1 0 1} {
-    set y [expr {$core_bottom + $level * $sram_height}]
+    set y [expr {$core_bottom + $level * ($sram_height + $sram_gap)}]
     if {$side eq "west"} {
       place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
     } else {

@@ -103,9 +103,10 @@ foreach inst $srams {
   check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed ([$inst getPlacementStatus])"
   set stacked [expr {[$box yMin] == [$core yMin]}]
   foreach other $srams {
-    if {$other ne $inst && [[$other getBBox] yMax] == [$box yMin] && [[$other getBBox] xMin] == [$box xMin]} { set stacked 1 }
+    if {$other ne $inst && [[$other getBBox] yMax] + round($sram_gap * $dbu) == [$box yMin]
+        && [[$other getBBox] xMin] == [$box xMin]} { set stacked 1 }
   }
-  check {$stacked} "$name stacked from the bottom of the core"
+  check {$stacked} "$name stacked from the bottom of the core, $sram_gap um above the SRAM below"
   set orient [$inst getOrient]
   check {($west && $orient eq "MY") || ($east && $orient eq "R0")} "$name orientation $orient for its edge"
 
