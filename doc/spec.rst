@@ -288,7 +288,7 @@ Execution   ~140 um   Lane 0 in the west half, lane 1 in the east half. In each 
                       and chains in the middle, and the add and convert lanes below. Store
                       data, permute send and the load chain sit on the centre line, since they
                       carry both lanes.
-Memory      ~90 um    Two SRAMs stacked flush against each long edge, 0.54 um apart, pins
+Memory      ~90 um    Two SRAMs stacked flush against each long edge, 0.576 um apart, pins
                       facing the centre (the west pair mirrored). Load/store, DMA and the permute edge registers
                       sit in the channel between them, above the bottom-edge pins.
 ==========  ========  ==========================================================================

@@ -72,8 +72,11 @@ set macro_halo 2.0
 # Gap between the two SRAMs of a column. Stacked flush (run r17), the upper
 # bank's read_data[0] pin lies 48 nm above the lower bank's M4 obstruction,
 # and its wire broke the M4 spacing rule there through all 60 passes of the
-# detailed router. Two rows of gap lie inside the lower bank's keep-out.
-set sram_gap 0.54
+# detailed router. The gap is a whole number of M4 tracks (48 nm), so that
+# the upper bank's pins sit on the tracks as the lower bank's do: at 0.54 um
+# the router found no path out of some of them (DRT-0255, run r21). It lies
+# inside the lower bank's keep-out.
+set sram_gap 0.576
 
 # Signals route on M1 to M7, with M8 and M9 kept for the grid. M1 carries
 # the cells' own pins and rails, so the router starts on M2.

@@ -106,7 +106,7 @@ foreach inst $srams {
     if {$other ne $inst && [[$other getBBox] yMax] + round($sram_gap * $dbu) == [$box yMin]
         && [[$other getBBox] xMin] == [$box xMin]} { set stacked 1 }
   }
-  check {$stacked} "$name stacked from the bottom of the core, $sram_gap um above the SRAM below"
+  check {$stacked} "$name stacked from the bottom of the core, $sram_gap um between the banks of a column"
   set orient [$inst getOrient]
   check {($west && $orient eq "MY") || ($east && $orient eq "R0")} "$name orientation $orient for its edge"
 
