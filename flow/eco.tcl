@@ -13,17 +13,6 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
-# A placement estimate set up before the SPEF is read stops the repair with
-# an inconsistent parasitics state (EST-0104, run r15), so repairs work on
-# the extracted parasitics alone.
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc slack_summary {label} {
   set line $label
   foreach corner {slow fast} {
@@ -36,17 +25,28 @@ proc slack_summary {label} {
 }
 
 # Timing as routed
-# The SDC measures the mean register arrival for the port budgets when it
-# is read, so it comes after the parasitics.
-extract $build_dir/8_eco_before.spef
+# Extraction rewrites the routed wires in the database: it orders them and
+# drops the router's patches, and the detailed router then found over two
+# million violations in nets that it should have kept (run r20). The
+# repairs therefore work on the route stage's own SPEF, and this session
+# extracts only after its database is written. The SDC measures the mean
+# register arrival for the port budgets when it is read, so it comes after
+# the parasitics. A placement estimate set up before the SPEF is read
+# stopped the repair with an inconsistent parasitics state (EST-0104, run
+# r15), so repairs work on the extracted parasitics alone.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set summary [list [slack_summary "before:"]]
 
-# Rounds of repair on extracted parasitics
-# Each round repairs, legalizes only new and resized cells, drops the wires
-# of every net on a changed cell and routes them again, then extracts. It
-# stops once setup and hold are met at both corners or after the last round.
+# Repair on extracted parasitics
+# The round repairs, legalizes only new and resized cells, drops the wires
+# of every net on a changed cell and routes them again. It is skipped when
+# setup and hold are met at both corners. A second round would need
+# parasitics of the rerouted nets, which this session cannot extract
+# without rewriting the wires, so there is one.
 proc met {} {
   foreach corner {slow fast} {
     if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
@@ -276,9 +276,6 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     if {[string match "violation type*" $line]} { incr markers }
   }
   close $stream
-
-  extract $build_dir/8_eco.spef
-  lappend summary [slack_summary "after round $round:"]
 }
 set changed [expr {[llength [$block getInsts]] - $start_insts}]
 
@@ -297,7 +294,11 @@ write_def $build_dir/8_eco.def
 write_verilog $build_dir/8_eco.v
 
 # Timing after the ECO
-extract $build_dir/8_eco.spef
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/8_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_eco.spef
+}
 lappend summary [slack_summary "after:"]
 
 set report [open $build_dir/reports/8_eco_summary.txt w]

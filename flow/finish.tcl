@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 read_kit
-# From the ECO on the routed database
-read_db $build_dir/8_eco.odb
+# From the routed database, since the ECO is not in the chain (run r20)
+read_db $build_dir/7_route.odb
 set start [clock seconds]
 set views $build_dir/views
 file mkdir $views

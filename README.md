@@ -79,7 +79,7 @@ design off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
     make check       # floorplan and scan targets on the placed database
     make early       # signoff --early on the placed database
     make cts route   # clock tree, then global and detailed routing
-    make eco         # slew, setup and hold repair on the routed database
+    make eco         # slew, setup and hold repair on the routed database (not in the chain: run r20)
     make handoff     # final database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC
     make signoff     # everything above from a clean checkout, signoff, and our own checks
     make scan-sim xprop targets   # our own checks one by one
