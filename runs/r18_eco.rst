@@ -43,3 +43,6 @@ Decision: the final database, the hand-off views and the sign-off come from the 
 r17 (``flow/backend.mk``), and the ECO stage remains a target of its own, listed as open. Its
 repairs are the measure of what the routed block still needs: 226 buffers for slew, 22 resized cells
 for setup and hold buffers for 567 endpoints.
+
+Run r20 found the two causes: the guides that the routed database keeps on every net, and the
+extraction in the ECO's own session, which rewrites the routed wires.
