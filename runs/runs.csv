@@ -19,3 +19,4 @@ r17,0e62c94,detailed route to the router's end,-19.4 (routed),-184.3,-24.9 (FF),
 r18,0e62c94,ECO (detailed route stopped),+0.2 (repair estimate),0.0 (repair estimate),+10.0 (repair estimate),0,1215874 at 30% of the first pass,see record,see record,r18_eco.rst
 r19,0e62c94,make signoff (final database from the r17 route),-30.0 (sign-off),-212.8,-24.9 (FF),0,2,see record,7009.1 final,r19_signoff.rst
 r20,0e62c94,ECO (first pass of its detailed route; stopped in the second),-33.9 before repair (route SPEF),-236.5,-24.9 (FF) before repair,0,12211 after the first pass,see record,see record,r20_eco_reroute.rst
+r21,0e62c94,make signoff from a clean checkout (SRAM gap 0.576 um; final database from the route),-48.2 (sign-off),-515.6,-74.3 (FF),0,0,47199 placed,7011.3 final,r21_clean_signoff.rst

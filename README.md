@@ -13,22 +13,24 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r17 with its signal wires">
+<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r21 with its signal wires">
 
-The routed slice of run r17 (RTL commit 0e62c94) with its signal wires, detailed-routed to the
-router's end, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
+The routed slice of run r21 (RTL commit 0e62c94) with its signal wires, detailed-routed to 0
+violations, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
-**Status: not signed off.** The slice of RTL commit 0e62c94 is placed, has its clock tree, is
-globally routed without overflow and is detailed-routed to the router's own end with 2 violations
-left (run r17): one M4 spacing marker at each SRAM column, where the upper bank's first read-data
-wire passes the bank below. The router's first three passes take 24 to 47 minutes each on this
-netlist and leave 27,276, 10,629 and 9,391 violations; the passes after work around the violations
-only and reach 2 by the tenth. On extracted parasitics setup misses by 19.4 ps and hold by 24.9 ps.
-The ECO stage repairs both on its own estimate, with 226 buffers for slew, but its detailed route
-rerouted every net over the kept wiring (run r18), so the final database and the hand-off views are
-written from the routed database without the ECO, and the ECO stays open. The whole sign-off on that database (run r19) ends SIGNOFF OPEN: 25 checks pass, DRC, LVS
-and the record among them, and routing, slack, clocks and electrical stay open with the figures in
-the table below, each standing in `signoff/pending`.
+**Status: not signed off.** One `make signoff` from a clean checkout rebuilt the slice of RTL
+commit 0e62c94 (run r21): placed, with its clock tree, globally routed without overflow and
+detailed-routed to 0 violations at the router's tenth pass, now that the two SRAMs of each column
+stand 0.576 um apart. Its sign-off found nothing wrong in 23 checks and failed routing only on a
+stale row of the list of misses. With that row gone and the record written, a second whole run on
+the same database ends SIGNOFF OPEN: 24 checks pass, DRC, LVS and routing among them, and slack,
+electrical and clocks stay open with the figures in the table below, each standing in
+`signoff/pending`. Hold misses by up to 88.8 ps, because the clock tree's balancing buffers put some
+capture clocks about 100 ps after their launch clocks and the tree stage's hold repair stopped at
+-52.8 ps. The ECO stage repairs setup, hold and slew on the routed database, and its detailed route
+now keeps the routed nets (run r20), but each of its first passes visits the whole block, in over an
+hour at 6 threads, so the final database and the hand-off views are written from the routed database
+without it.
 
 **RTL freeze** is declared at commit 0e62c94: 5,911.2 um2 of synthesized cells (46,008 cells),
 6,456.1 um2 placed, 2,809.0 um2 of SRAM, and a core of 67.77 x 271.08 um (die 68.85 x 275.40 um) at
@@ -39,24 +41,26 @@ test (`doc/spec.rst`, section RTL freeze).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: -30.0 ps in func at SS, 27 of 10,295 endpoints (worst `rst_n` to `lsu.load_read[1]`), on the r17 route without the ECO; the ECO's repair estimate +0.2 ps | runs r18, r19 |
-| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -24.9 ps at FF, 223 endpoints, without the ECO; the ECO's repair estimate +10.0 ps | runs r18, r19 |
-| Bypass path group | no exception, meets the clock | +405.1 ps worst slack at SS, routed and extracted | run r19 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: -48.2 ps in func at SS, 52 of 10,295 endpoints (worst `rst_n` to `lsu.access_enable[1]`), without the ECO | run r21 |
+| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -74.3 ps at FF (717 endpoints), -77.9 ps at TT and -88.8 ps at SS, without the ECO | run r21 |
+| Bypass path group | no exception, meets the clock | +384.6 ps worst slack at SS, routed and extracted | run r21 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
 | Size | about 50,000 cells (estimate) | 47,233 placed cells, 6,456 um2, plus 2,809 um2 SRAM; 55,571 instances after the tree | run r13 |
 | Outline | 4:1, 48% starting utilization | core 67.77 x 271.08 um, 47.92% at start (5,911 um2 of synthesized cells) | run r13 |
-| SLVT share | at most 35% of cells | 0.51% of the final cells (267 of 52,788) | run r19, `scripts/measure_targets` |
+| SLVT share | at most 35% of cells | 0.49% of the final cells (258 of 52,814) | run r21, `scripts/measure_targets` |
 | Clock tree | (no limit given) | clk mean register arrival 333.2 ps at SS, 205.2 ps at FF; ring_clk 132.9 ps at SS | run r13 |
-| Routing | signals M1 to M7, power M8 and M9 | global route without overflow; 2 detailed-route violations (M4 spacing at the stacked SRAMs) after the router's end, from 27,276 after its first pass | run r17 |
-| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.701%, VSS 0.778% at the SRAMs, ideal supplies on the four M9 pins; 32.8 mW total at TT on the workload case | run r19 |
-| Scan | full scan, clock gating throughout | 8 chains on clk (609-610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r19, `make scan-sim` |
-| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state); passes in run r19 | `make xprop` |
+| Routing | signals M1 to M7, power M8 and M9 | global route without overflow; detailed route 0 violations at the tenth pass, from 28,434 after the first; sign-off routing check passes | run r21 |
+| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.765%, VSS 0.776%, ideal supplies on the four M9 pins; 32.8 mW total at TT on the workload case | run r21 |
+| Slew | the kit's 0.32 ns at every corner | sign-off: 478 pins over at SS and 5 at TT, none at FF, without the ECO | run r21 |
+| Clock skew at port registers | sign-off's port budget | 59.7 ps at SS against 58.1 ps on `clk`, 34 of 716 port registers over; `ring_clk` passes | run r21 |
+| Scan | full scan, clock gating throughout | 8 chains on clk (609-610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r21, `make scan-sim` |
+| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state); passes in run r21 | `make xprop` |
 | Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 | `make test` |
 | Coverage | 90% of lines and branches | 616 of 616 lines, 210 of 210 branches, one branch excluded with a proof | `make test` |
 
-Runs r11 and r12 used the RTL of commit 70aba9e, and r13 to r19 that of 0e62c94 (`runs/` has each run's
+Runs r11 and r12 used the RTL of commit 70aba9e, and r13 to r21 that of 0e62c94 (`runs/` has each run's
 record). The bench, mutant and coverage figures are from the sign-off's function checks on commit
-0e62c94. Sign-off figures come from the whole `signoff run` of `make signoff` (run r19); the others
+0e62c94. Sign-off figures come from the whole `signoff run` of `make signoff` (run r21); the others
 from our flow's own sessions with both corners loaded. Figures that
 rest on the SRAM's timing view are estimates, because the kit gives that view at the typical corner
 only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70 early at FF).
