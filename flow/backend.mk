@@ -48,13 +48,10 @@ $(BUILD)/7_route.odb: $(BUILD)/7_1_groute.odb $(STAMPS)/route.sum
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb $(STAMPS)/eco.sum
 	$(OPENROAD) -log $(BUILD)/logs/8_eco.log $(FLOW)/eco.tcl
 
-# Final database, DEF, netlist, SDC, abstract and parasitics
-# The final database comes from the routed database, and the ECO stays a
-# target of its own. Its detailed route now keeps the routed nets (run r20),
-# but each of its first three passes still visits the whole block, about
-# 80 minutes a pass at 6 threads, which the make signoff run r21 could not
-# carry.
-$(BUILD)/final.odb: $(BUILD)/7_route.odb $(STAMPS)/finish.sum
+# Final database, DEF, netlist, SDC, abstract and parasitics, from the ECO
+# stage. The ECO changes nothing and routes nothing when setup and hold are
+# met at both corners on the routed parasitics.
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/9_finish.log $(FLOW)/finish.tcl
 
 $(BUILD)/final.def: $(BUILD)/final.odb

@@ -2,8 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 read_kit
-# From the routed database, since the ECO is not in the chain (run r20)
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 set start [clock seconds]
 
 # Layout

@@ -17,9 +17,8 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 
 # Core reset registers
 # rst_n is sampled by its pin and registered again in each band, so each
-# band register starts at the middle of its band on the centre line, where
-# the band's reset loads surround it. Placement then refines it with the
-# rest.
+# band register is placed at the middle of its band on the centre line,
+# where the band's reset loads surround it, and legalized with the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -42,11 +41,9 @@ foreach {register x y} $reset_targets {
   puts [format "place: %s starts at (%.1f, %.1f) um" $register [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Global placement
-# The scan stage left a rough placement that the chains were stitched by.
-# We refine it rather than start again, so that chain ends stay near their
-# scan pins.
-global_placement -timing_driven -routability_driven -incremental -density $place_density
+# The scan stage's global placement, which the chains were stitched by,
+# stands. An incremental global placement here found every cell placed and
+# returned without moving one (GPL-0156) in every run up to r26.
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

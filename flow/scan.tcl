@@ -62,6 +62,13 @@ proc clock_port {iterm} {
   error "scan: clock of [[$iterm getInst] getName] does not reach a port"
 }
 
+# Synthesis buffers
+# Synthesis buffered the select and source nets without knowing where
+# their loads would be, so that a select buffer's ten loads lay anywhere in
+# the column. They are removed here, and repair_design buffers the nets
+# again once the loads are placed.
+remove_buffers
+
 # A rough placement to stitch by
 # The operand muxes need more wire than their cell area suggests, so the
 # placer inflates cells where its own estimate of routing demand is high.

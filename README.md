@@ -102,7 +102,7 @@ design off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
     make cts         # clock tree (flow/clock_tree.tcl for clk)
     make groute      # global route with slew, capacitance and hold repair
     make route       # detailed routing, fill and extraction
-    make eco         # slew, setup and hold repair on the routed database (not in the chain: run r20)
+    make eco         # slew, setup and hold repair on the routed database
     make handoff     # final database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
     make update-views   # copy the hand-off LEF and Liberty into views/
     make abutment    # two abstracts side by side, and its negative run
