@@ -136,11 +136,13 @@ A10  A chain register at SDFHx1 drove 29.3 fF    medium    SDFH x1 to x4 and the
      resizer. Sign-off counted 478 pins over               capacitance are repaired with
      the 0.32 ns slew limit at SS in r21.                  10% margins at placement, after
                                                            the tree and at global route.
-A11  The placer built none of the plan's bands.  high      None yet. Seeding each unit's     runs r23 to r25 at
-     In r21 and r23 the add lanes sat in the               registers in its band built the   global route; open
-     control band and the operand registers                bands but overflowed as much
-     spread over the whole column. In r23 both             (r24) or more (r21's netlist:
-     register files fell in the west half, and             37,427), so the placement stays
-     the global route overflowed 24,335 times              free. The overflow follows the
-     before its iterations.                                netlist of the pipelined reset.
+A11  The placer built none of the plan's bands.  high      Synthesis buffers are removed     runs r23 to r26 at
+     In r21 and r23 the add lanes sat in the               before placement, and the         global route; the
+     control band and the operand registers                resizer buffers the nets by       closing run r27
+     spread over the whole column. In r23 both             their placed loads. Overflow
+     register files fell in the west half, and             before the iterations fell to 84
+     the global route overflowed 24,335 times              (r26). The bands stay unbuilt:
+     before its iterations. Synthesis had put              seeds and lane fences made the
+     6,434 buffers on the select and source                overflow worse (r24 to r26).
+     nets, placed between scattered loads.
 ===  ==========================================  ========  ================================  ======================

@@ -24,3 +24,4 @@ r22,ae540ba,global route (stopped in its repair; structured clock tree; 20% slew
 r23,ae540ba,global route (stopped; 10% slew margins),-390.7 at global route (+23.3 after the tree),-6244.6,-91.1 at global route (+9.3 FF after the tree),8 after 30 iterations (24335 before),not run,47998 placed,6594.7 placed,r23_placement_spread.rst
 r24,ae540ba,global route (stopped in its 22nd iteration; registers seeded in the bands),+20.2 after the tree,0.0,+9.8 (FF) after the tree,23800 before iterations,not run,48030 placed,6603.2 placed,r24_seeded_bands.rst
 r25,ae540ba and 0e62c94,global route without iterations (seed variants; r21 settings; r21 netlist with seeds and free),+20.9 to +24.0 placed,0.0,see record,2415 (r21 netlist free) to 67999 before iterations,not run,47867 to 48287 placed,6543.3 to 6643.3 placed,r25_seed_variants.rst
+r26,ae540ba,global route without iterations (lane fences; synthesis buffers removed),+22.0 placed (V1); -15.8 at global route before repair,0.0 placed,+9.8 (FF) after the tree (V1),84 before iterations (V1; 24335 in r23; C2 0 after 13 iterations),not run,44350 placed (V1),6783.2 placed (V1),r26_synthesis_buffers.rst
