@@ -2,7 +2,8 @@
 #
 # The tree is built by structure so that every clk register sits at the same
 # depth. A binary trunk runs down the centre line from the clk pin and ends in
-# 16 taps, one for each lane half of eight bands of 34 um. Each tap drives the
+# 16 taps, one for each lane half of eight bands of 34 um, each trunk end
+# reaching its taps through a level of tap drivers. Each tap drives the
 # clock gates of its region and one group buffer for the ungated registers
 # there, which matches the gate's delay. Below a gate or a group buffer, one
 # level of leaf buffers drives clusters of up to 16 registers. The stock tree
@@ -13,20 +14,25 @@
 # Settings
 # Eight bands of 34 um and two lane halves give 16 taps. A leaf buffer
 # drives up to 16 registers within 20 um, a gate or a group buffer up to
-# four leaves within 16 um, and a tap up to ten gates and group buffers
-# within its band. The group buffer is a small one, so that its delay
-# matches a gate's.
+# four leaves within 16 um, a tap up to ten gates and group buffers within
+# its band, and a tap driver up to six taps within 24 um. Gates are sized
+# by their leaves (ICGx1 for one, ICGx3 to ICGx5 for two to four), which
+# brought their mean delays within 15 ps of each other (run r27), and
+# the group buffer is the smallest, so that its delay matches a gate's.
 set band_count 8
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_repeater_distance 70.0
 set tap_buffer BUFx24_ASAP7_75t_L
-set group_buffer BUFx3_ASAP7_75t_L
+set tap_driver BUFx24_ASAP7_75t_L
+set tap_driver_loads 6
+set tap_driver_diameter 24.0
+set group_buffer BUFx2_ASAP7_75t_L
 set leaf_buffer BUFx12f_ASAP7_75t_L
 set leaf_cluster_size 16
 set leaf_cluster_diameter 20.0
 set gate_leaves 4
 set tap_loads 10
-set gate_masters {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_masters {ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set gate_diameter 16.0
 set tap_diameter 34.0
 
@@ -254,6 +260,10 @@ while {$span > $band_height * 1.5} {
   }
   set points $next
 }
+# Each trunk end drives the tap drivers of its band, at their size
+foreach point $points {
+  [[net_driver [lindex $point 1]] getInst] swapMaster [$db findMaster $tap_driver]
+}
 if {[llength $points] != $band_count} {
   error "clock tree: trunk ends in [llength $points] points, expected $band_count"
 }
@@ -372,4 +382,26 @@ foreach tap $taps {
   }
 }
 
-puts "clock tree: $tap_count taps, [expr {[llength $gates] + $copies}] gates ($copies copies), $group_count group buffers, $leaf_count leaf buffers"
+# Tap drivers
+# A trunk end in the middle bands fed up to 29 taps across its band, and the
+# slow edge of that net made the taps there 40 ps later than those of the
+# memory band (run r26). Each trunk end now reaches its taps through one
+# level of tap drivers, each with up to six taps, in every band alike, so
+# that every register keeps the same depth.
+set driver_count 0
+foreach point $points {
+  set trunk_net [lindex $point 1]
+  set tap_inputs {}
+  foreach term [$trunk_net getITerms] {
+    if {[$term isInputSignal]} { lappend tap_inputs $term }
+  }
+  foreach cluster [clusters [term_items $tap_inputs] $tap_driver_loads [um $tap_driver_diameter]] {
+    lassign [centroid $cluster] x y
+    set terms [payloads $cluster]
+    foreach term $terms { $term disconnect }
+    set driver_net [clock_buffer "clktapdriver_$driver_count" $tap_driver $x $y $trunk_net]
+    foreach term $terms { $term connect $driver_net }
+    incr driver_count
+  }
+}
+puts "clock tree: $tap_count taps, $driver_count tap drivers, [expr {[llength $gates] + $copies}] gates ($copies copies), $group_count group buffers, $leaf_count leaf buffers"

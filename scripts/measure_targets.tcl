@@ -4,10 +4,26 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set odb_file $::env(TARGETS_ODB)
 read_kit
 read_db $odb_file
+set_estimates
+
+# Parasitics
+# A routed database is judged on the extracted parasitics that the flow
+# writes beside it, and any other on placement estimates with clock wires on
+# M5, as the flow's own stages estimate them. The SDC measures the mean
+# register arrival for the port budgets when it is read, so it comes after.
+set spef [file rootname $odb_file].spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics [file tail $spef]
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 set ::clock_tree_built 1
 read_constraints
-set_estimates
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -29,7 +45,7 @@ proc inst_area {inst} {
   expr {[$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}
 }
 
-puts "measure_targets: $odb_file"
+puts "measure_targets: $odb_file ($parasitics)"
 puts [format "%-26s %-46s %-22s %s" target measured limit verdict]
 
 # Utilization
