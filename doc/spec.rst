@@ -309,7 +309,13 @@ band and the operand registers over the whole column (runs r21 and r23), and wit
 pipelined reset both register files in one half. Seeding each unit's registers in its band before
 the first placement built the bands but did not help the global route, which overflowed as much or
 more than with the free placement, so the placement is left free (runs r24 and r25). The reset band
-registers start in the middle of their bands on the centre line.
+registers are placed in the middle of their bands on the centre line.
+
+The overflow had another cause. Synthesis splits every net of high fanout into buffer trees of about
+ten loads by netlist order, so a select register that drives 64 mux inputs in both lanes fed buffers
+whose loads lay anywhere in the column. The 6,434 such buffers, 14% of the cells, are removed before
+the first placement, and the resizer buffers the nets again by their placed loads. The global route
+then overflowed 84 times before its iterations, where it had overflowed 24,335 times (run r26).
 
 The top edge carries the bundle, interrupt, scan, clock and reset pins, and the bottom edge the DMA
 and permute pins. ``ring_in_*`` are on the west edge and ``ring_out_*`` on the east edge, near the top,
@@ -330,17 +336,20 @@ of the column. From there a binary trunk of equal branches reaches the centres o
 34 um, and each band centre feeds a tap in the middle of each lane half. A tap drives the clock gates
 of its region and, for the ungated registers there, a group buffer in place of a gate. A gate or a
 group buffer drives up to four leaf buffers, and a leaf buffer up to 16 registers within 20 um. So
-every ``clk`` register has the spine, three trunk levels, a tap, a gate or group buffer and a leaf
-ahead of it.
+every ``clk`` register has the spine, three trunk levels, a tap driver, a tap, a gate or group
+buffer and a leaf ahead of it. The tap drivers sit between each trunk end and the taps of its band,
+each with up to six taps within 24 um, because a trunk end by the register files would otherwise
+feed up to 29 taps across its band, and the slow edge of that net made those registers the latest.
 
 The synthesized clock gates do not fit that depth as they stand. The FMA's product stage has 227
 registers behind one gate and most stages 32, and the gates were placed by their enable logic rather
 than by their registers. So the script clusters each gate's registers into leaves, gives every group
 of up to four leaves within 16 um a copy of the gate on the same enables, places each copy at the
-centre of its leaves and sizes it to their count (ICGx2 to ICGx5). The group buffer for ungated
-registers is a small BUFx3, whose delay matches a gate's. A tap that would drive more than ten gates
-and group buffers, as the taps by the register file would, is split into several taps on the same
-trunk end. The SRAM clock pins are ungated sinks like the registers, so the SRAMs and the load
+centre of its leaves and sizes it to their count (ICGx1 for one leaf, ICGx3 to ICGx5 for two to
+four), which keeps the gates' mean delays within 15 ps of each other. The group buffer for ungated
+registers is a BUFx2, whose delay matches a gate's. A tap that would drive more than ten gates and
+group buffers, as the taps by the register file would, is split into several taps, which the band's
+tap drivers share. The SRAM clock pins are ungated sinks like the registers, so the SRAMs and the load
 registers share insertion delay. ``ring_clk`` feeds only the ring logic at the long edges and is left
 to the stock builder.
 
