@@ -272,7 +272,9 @@ After an UPDATE targets the slice and is accepted, a CAPTURE or UPDATE that targ
 of the next 11 ring cycles is refused, as in the last row of the table. This guard is counted in the
 ring domain, and a refused operation does not restart it. A CAPTURE 12 or more ring cycles after an
 UPDATE returns status that includes the UPDATE's clears, and every flag set in the core at least 12
-ring cycles before the CAPTURE. Converts issued 12 ring cycles or more after an UPDATE use its scale,
+ring cycles before the CAPTURE. The UPDATE's clears take effect in the core within one and a half
+ring cycles of the ring edge that accepts it, so a flag raised later stays set, even while the UPDATE
+is still crossing back to the ring. Converts issued 12 ring cycles or more after an UPDATE use its scale,
 and converts issued earlier may use either the old or the new scale. Operations that do not target
 the slice are never refused.
 

@@ -339,6 +339,20 @@ def corner_vectors():
         fma(0, 0x3FC00000, 0x3FC00001, addend)
         fma(2, 0x3FB504F3, 0x3FB504F3, addend)
 
+    # Addend exponents at the pinning boundary (a + b - c - 100 from -1 to 2), every op, with
+    # random significands and signs. The fixed significands above cannot tell pinning from a
+    # one-place shift.
+    boundary = random.Random(1011)
+    for shift in (-1, 0, 1, 2):
+        for _ in range(24):
+            a_exp = boundary.randrange(110, 140)
+            b_exp = boundary.randrange(110, 140)
+            c_exp = a_exp + b_exp - 100 - shift
+            a = (a_exp << 23) | boundary.getrandbits(23) | (boundary.getrandbits(1) << 31)
+            b = (b_exp << 23) | boundary.getrandbits(23)
+            c = (c_exp << 23) | (boundary.getrandbits(23) if boundary.random() < 0.5 else 0) | (boundary.getrandbits(1) << 31)
+            fma(boundary.randrange(4), a, b, c)
+
     # Add, subtract
     add(0, one, f32(2.0 ** -24))
     add(0, one, f32(3 * 2.0 ** -24))

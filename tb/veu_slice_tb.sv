@@ -6,6 +6,9 @@ module veu_slice_tb;
   localparam real RING_PERIOD = 10.0;
   localparam real RING_FIRST_EDGE = 3.7;
   localparam real GUARD_NS = 12 * RING_PERIOD;
+  // An accepted UPDATE's clears take effect in the core within one and a half ring cycles of the
+  // accepting edge, which lies a quarter period after the time that the bench gives the clear
+  localparam real APPLY_NS = 1.75 * RING_PERIOD;
   localparam int FAIL_LIMIT = 5;
   localparam int CASE_RESET_CYCLES = 3;
   localparam int CAPTURE_WINDOW = 24;
@@ -441,7 +444,8 @@ module veu_slice_tb;
     scale_sure = t + window;
   endtask
 
-  // Sticky flags: raises by ops, clears by UPDATE (within 12 ring cycles) and by core reset (at once)
+  // Sticky flags: raises by ops, clears by UPDATE (applied within APPLY_NS, certain after 12 ring
+  // cycles) and by core reset (at once)
   typedef struct {
     real early;
     real late;
@@ -484,7 +488,7 @@ module veu_slice_tb;
           maybe_gone = 0;
           foreach (clears[k])
             if (clears[k].mask[bit_index]) begin
-              if (clears[k].windowed && clears[k].at < capture && clears[k].at + GUARD_NS > raises[i].early)
+              if (clears[k].windowed && clears[k].at < capture && clears[k].at + APPLY_NS > raises[i].early)
                 maybe_gone = 1;
               if (!clears[k].windowed && clears[k].at > raises[i].early && clears[k].at <= capture)
                 maybe_gone = 1;
@@ -1524,6 +1528,16 @@ module veu_slice_tb;
     core_settle();
     ring_pass(12);
     ring_capture(RING_AUTO);
+    ring_capture(RING_AUTO);
+
+    // flags raised after an UPDATE has cleared them stay set, here while the UPDATE's request is
+    // still held, about 25 ns after the accepting edge
+    ring_update(0, 8'hff, 0, RING_AUTO);
+    ring_pass(1);
+    core_idle(5);
+    core_fma_flags();
+    core_settle();
+    ring_pass(14);
     ring_capture(RING_AUTO);
 
     // converts at scale 0, then at scale 5
