@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair on extracted parasitics, reroute what changed
+# Timing ECO on the routed database: repair on extracted parasitics, then route again
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] routing.tcl]
@@ -42,11 +42,10 @@ read_constraints
 set summary [list [slack_summary "before:"]]
 
 # Repair on extracted parasitics
-# The round repairs, legalizes only new and resized cells, drops the wires
-# of every net on a changed cell and routes them again. It is skipped when
-# setup and hold are met at both corners. A second round would need
-# parasitics of the rerouted nets, which this session cannot extract
-# without rewriting the wires, so there is one.
+# The round repairs, legalizes only new and resized cells and routes the
+# block again. It is skipped when setup and hold are met at both corners. A
+# second round would need parasitics of the new route, which this session
+# cannot extract without rewriting the wires, so there is one.
 proc met {} {
   foreach corner {slow fast} {
     if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
@@ -54,103 +53,6 @@ proc met {} {
     }
   }
   return 1
-}
-
-# Detailed route of the changed nets
-# The router can stop with DRT-1231 on a pin of a net that was not touched,
-# when a new or moved cell now covers the access points that its old wire
-# left free (run r16, fma_drain.slot[0].data_q[20]/D, seven minutes in).
-# The wires of each net so named are dropped too, and the route starts
-# again with the guides that the routed database held for them.
-# The route stage of r17 came down to 2 violations (M4 spacing) by its
-# tenth pass and held them through every pass after, up to its 60th. Around a local change the first passes settle what can
-# be settled, so the ECO's router stops after its 20th.
-# Guides of the nets that keep their wires
-# The detailed router track-assigns every net that has guides and adds
-# those wires to whatever the net already holds. The routed database keeps
-# the global route's guides on all 52,927 of its nets, so in run r18 every
-# net got a second set of wires (294,019 vertical track-assignment wires,
-# 1,215,874 violations a third of the way into the first pass). Nets that
-# keep their wires therefore lose their guides before the router starts; its
-# first passes then leave them alone and route only the nets without wires.
-# The guides are kept in memory, so that a net whose wire is dropped after
-# DRT-1231 gets them back.
-proc guide_boxes {net} {
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-      [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  return $boxes
-}
-proc set_aside_guides {} {
-  set ::kept_guides [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set boxes [guide_boxes $net]
-    if {![llength $boxes]} continue
-    dict set ::kept_guides [$net getName] $boxes
-    $net clearGuides
-  }
-  set routed 0
-  foreach net [$::block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr routed }
-  }
-  puts "eco: guides set aside on [dict size $::kept_guides] nets with wires; $routed nets without wires keep theirs"
-  if {!$routed} {
-    error "eco: no net without a wire has guides, so the router would route nothing"
-  }
-}
-proc restore_guides {net} {
-  if {![dict exists $::kept_guides [$net getName]]} {
-    error "eco: no guides kept for net [$net getName]"
-  }
-  foreach entry [dict get $::kept_guides [$net getName]] {
-    lassign $entry layer via_layer x1 y1 x2 y2 term jumper
-    set rect [odb::Rect]
-    $rect init $x1 $y1 $x2 $y2
-    set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
-    $guide setIsConnectedToTerm $term
-    $guide setIsJumper $jumper
-  }
-}
-
-proc route_pass {} {
-  detailed_route -droute_end_iter 20 -output_drc $::build_dir/reports/8_eco_drc.rpt -verbose 1
-}
-proc route_changes {} {
-  set attempts 8
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set ::route_log ""
-    if {![catch {tee -variable ::route_log route_pass} message]} {
-      return
-    }
-    if {$message ne "DRT-1231"} {
-      error $message
-    }
-    set pins {}
-    foreach {line pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $::route_log] {
-      lappend pins $pin
-    }
-    if {![llength $pins]} {
-      error "eco: DRT-1231 without a pin name in the router's output"
-    }
-    foreach pin $pins {
-      set iterm [$::block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which is not in the database"
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "eco: DRT-1231 on $pin, whose net has no wire left to drop"
-      }
-      odb::dbWire_destroy [$net getWire]
-      restore_guides $net
-      puts "eco: DRT-1231 on $pin; wire of net [$net getName] dropped, its guides restored (attempt $attempt)"
-    }
-  }
-  error "eco: detailed route stopped at DRT-1231 in each of $attempts attempts"
 }
 
 set rounds 1
@@ -239,7 +141,7 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
-  # Wires of every net on a new, resized or moved cell
+  # Changed cells
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -249,27 +151,34 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
   incr touched_total [dict size $touched]
-  puts "eco round $round: [dict size $touched] nets rerouted"
+  puts "eco round $round: [dict size $touched] nets on new, resized or moved cells"
   if {![dict size $touched]} {
     if {$incremental} { global_route -end_incremental -allow_congestion }
     break
   }
-
-  # The detailed router keeps the wires that are left and routes the rest,
-  # ripping up only around the changes, and runs to its own end.
   if {$incremental} {
     global_route -end_incremental -allow_congestion
   } else {
     set_layer_adjustments
     global_route -congestion_iterations 30 -allow_congestion
   }
-  set_aside_guides
-  route_changes
+
+  # Detailed route of the whole block again
+  # Every signal wire is dropped and the block is routed again on its guides.
+  # Keeping the routed wires and routing only the changed nets left 76
+  # violations on M2 (shorts and spacing where new cells sat under kept
+  # wires) and ran out of memory in the router's stubborn-tile passes (run
+  # r27), while the whole block routes clean in about 50 minutes.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route \
+    -output_drc $build_dir/reports/8_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
   set markers 0
   set stream [open $build_dir/reports/8_eco_drc.rpt]
   while {[gets $stream line] >= 0} {
