@@ -18,33 +18,28 @@ lanes' execution logic in the middle and the four SRAMs at the bottom against th
 The routed slice of run r21 (RTL commit 0e62c94) with its signal wires, detailed-routed to 0
 violations, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
-**Status: not signed off.** The last sign-off is that of run r21 (RTL commit 0e62c94): one `make
-signoff` from a clean checkout placed, built the tree, routed the slice to 0 detailed-route
-violations and ended SIGNOFF OPEN, with 24 checks passing (DRC, LVS and routing among them) and
-slack, electrical and clocks open in `signoff/pending`. Since then the work has gone at the causes
-of those misses, judged at the tree and at global route (runs r22 to r25), and no later run has been
-routed:
+**Status: not signed off.** The last complete sign-off is that of run r21 (RTL commit 0e62c94),
+which ended SIGNOFF OPEN with slack, electrical and clocks open. Run r27 (RTL commit ae540ba with the
+pipelined reset) is the closing run of the present flow: one `make signoff` in a clean clone built
+every stage to the detailed route at commit f2c1fab, and the stages from the ECO on at commit
+f8105f2, whose flow inputs up to the route are the same. Its sign-off is in progress; the figures
+below from r27 are those of the flow's own reports and `scripts/measure_targets`.
 
-- The core reset is pipelined (rst_n is registered by the top edge and again in each band, two
-  cycles of latency), which takes r21's worst setup path, `rst_n` to `lsu.access_enable[1]`, off
-  the 640 ps input budget. The model, the bench and the reset sections of the interface
-  specification follow, and every bench run passes.
-- The `clk` tree is built by structure (`flow/clock_tree.tcl`) instead of by the stock builder.
-  After the tree stage of run r24 the clk registers' arrivals at SS ran from 298.5 to 362.3 ps
-  without derates (r21: 300.6 to 465.5 ps), and the tree stage met setup (+20.2 ps) and hold at
-  both corners (+15.7 ps at SS, +9.8 ps at FF), where r21's stopped at -52.8 ps.
-- Scan flops and clock gates may be sized, slew and capacitance are repaired with 10% margins at
-  every stage, and setup with the 20 ps that sign-off read worse than the flow on r21.
-- The global route is now the block. With the new netlist it overflows 22,000 to 27,000 times
-  before its congestion iterations, whether the placement is free (r23) or seeded in the plan's
-  bands (r24, r25), against 2,851 for r21, and 30 iterations leave a few overflows and detours that
-  cost up to 490 ps of setup. r21's own netlist, synthesized again, gives 2,415 under the present
-  flow with a free placement, so the flow is not the cause and the new netlist is. Seeding the
-  bands made r21's netlist worse (37,427), so the flow keeps the free placement. Detailed routing
-  is not started. `runs/` has the maps and the counts.
-
-The ECO stage and the closing `make signoff` through every stage at one commit wait for a global
-route without overflow.
+- The global route of the present netlist overflowed 24,335 times before its iterations (r23)
+  because synthesis had put 6,434 buffers on the select and source nets without knowing where
+  their loads would be. They are removed before placement, and the global route of r27 has no
+  overflow before any extra iteration (r26, r27).
+- The detailed route of r27 reached 0 violations in 48 minutes at 14 threads (r21: 3 hours 45
+  minutes), with setup -0.2 ps at SS on one endpoint and hold -1.4 ps at FF in the flow's own
+  extracted timing, and the bypass group at +517.7 ps.
+- The ECO repairs slew, setup (20 ps margin) and hold (10 ps margin) on the routed parasitics and
+  then routes the whole block again, because a route of only the changed nets stuck at 76
+  violations and ran out of memory (r27).
+- The `clk` tree is built by structure (`flow/clock_tree.tcl`) with a level of tap drivers. After
+  routing, its registers' insertion at SS spreads over 84.4 ps (299.0 to 383.4 ps), which misses the
+  specification's 60 ps (r21's stock tree: 164.9 ps).
+- The core reset is pipelined (rst_n registered by the top edge and again in each band, two cycles
+  of latency), which took r21's worst setup path off the 640 ps input budget.
 
 **RTL freeze** is declared at commit 0e62c94: 5,911.2 um2 of synthesized cells (46,008 cells),
 6,456.1 um2 placed, 2,809.0 um2 of SRAM, and a core of 67.77 x 271.08 um (die 68.85 x 275.40 um) at
