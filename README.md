@@ -82,6 +82,26 @@ reach. `formal/add_near_carry.ys` proves it with a SAT solver over all operands,
 `formal/add_near_carry_negative.ys` shows that the same model finds a counterexample to a property
 that does not hold. Both run in `make test`.
 
+## Open items
+
+- Sign-off of run r27 (below, once its `make signoff` ends), and release 1.0 after a sign-off
+  that passes.
+- The `clk` spread after routing is 84.4 ps at SS against the specification's 60 ps (r27). What is
+  left comes from the tap drivers: the trunk end by the register files feeds six of them across
+  its band, a sparse band's two, and their outputs differed by 24 ps on r26's placement.
+- r27 built the stages up to the route at commit f2c1fab and the rest at f8105f2. The flow inputs
+  of the early stages are the same at both commits, but a rebuild of every stage in an empty folder
+  at one commit has not been run since.
+- Mutants of a second draw (`signoff run --seed 2`): of its five survivors, two now fail on new
+  tests (FMA vectors at the addend's pinning boundary, and a ring step that raises flags while an
+  UPDATE's request is held). Two are believed to be equivalent and have no test: the core-side
+  `ring_reset_sync` reset value only matters while `reset_done` holds the status request low, and
+  an always-enabled status gate on the ring side shows a newer status word earlier, which the
+  specification allows. The fifth, `entry_live[0]` forced in the file's write select, has not been
+  analysed.
+- A reset-pipeline fault (the execution band's reset taking `rst_n` a stage early) passes the bench
+  and is believed invisible at the ports; that is not proven.
+
 ## Tools
 
 The project needs the `signoff` command (the sign-off of record; only `SIGNOFF PASS` signs the
