@@ -8,8 +8,9 @@ abutted, to make its 512-bit vectors. Dispatch reaches every slice from the top 
 and the permute unit from the bottom edge. The only signals that pass between slices are those of
 the configuration ring.
 
-The slice is not signed off yet. Every figure below comes from the routed database of run r21
-unless it names another source, and the open items at the end are those of that run's sign-off.
+The slice is not signed off yet. Every figure below comes from the final database of run r27 (after
+its ECO) unless it names another source, and the open items at the end are those of that run's
+sign-off.
 ``make handoff`` writes the views and the clock and SRAM figures again from whatever final database
 is in place, so the final database will renew them.
 
@@ -78,7 +79,7 @@ ring cycles from slice 0's inputs to slice 7's outputs. A CAPTURE or UPDATE carr
 in ``data[31:24]`` that every slice decrements, so slice k is reached with count k.
 
 The ring paths between neighbours are timed by the core's STA with the Liberty views. With
-``ring_clk`` at both pins at the same time, the FF view leaves about 79 ps of hold margin across the
+``ring_clk`` at both pins at the same time, the FF view leaves about 114 ps of hold margin across the
 abutment (clock to ``ring_out_data[18]`` at the view's smallest load of 1.44 fF, less the hold arc
 of ``ring_in_data[18]``). The core's tree may therefore clock a slice's ring up to about that much
 later than its western neighbour's.
@@ -88,7 +89,7 @@ Clocks and insertion delay
 
 ``clk`` runs at 1162.5 ps and ``ring_clk`` at 10 ns, asynchronous to each other, both entering at
 the top edge. The table gives the delay from an ideal edge at each clock pin to the slice's
-registers, from the views sessions of ``make handoff`` on the r21 database
+registers, from the views sessions of ``make handoff`` on the r27 database
 (``build/flow/reports/9_views_CORNER.txt``). The mean is the arrival that the port budgets count
 from, and the earliest and latest registers are taken without the 5% derates. They equal the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` values of the rising edge in the Liberty
@@ -98,9 +99,9 @@ views.
 Corner  ``clk``     ``clk`` earliest to latest  ``ring_clk``     ``ring_clk`` earliest to
         mean (ps)   register (ps)               mean (ps)        latest register (ps)
 ======  ==========  ==========================  ===============  ==========================
-SS      323.3       228.8 to 413.1              99.6             91.6 to 112.4
-TT      251.4       177.4 to 318.9              74.8             69.8 to 82.2
-FF      211.6       148.4 to 269.2              61.1             57.7 to 65.5
+SS      332.7       290.8 to 373.1              104.0            95.0 to 116.4
+TT      255.4       225.3 to 288.0              78.9             72.8 to 86.3
+FF      211.6       187.7 to 239.1              64.8             60.4 to 69.5
 ======  ==========  ==========================  ===============  ==========================
 
 Sign-off times the pin through the SDC's ``BUFx4_ASAP7_75t_R`` driver, which adds that buffer's own
@@ -222,21 +223,21 @@ specification derives in its section Sizes and margins. Every figure in this sec
 view and is an estimate.
 
 The table gives the SRAM's derates in the SDC and what the views sessions of ``make handoff``
-measured on the r21 database. The slacks are the worst of the read path from the SRAMs to the load
+measured on the r27 database. The slacks are the worst of the read path from the SRAMs to the load
 chain and of setup and hold at the SRAM inputs.
 
 ======  =====  =====  ===============  ==========  ============  ============
 Corner  Late   Early  Clock to         Read path   Input setup   Input hold
                       ``rd_out`` (ps)  slack (ps)  slack (ps)    slack (ps)
 ======  =====  =====  ===============  ==========  ============  ============
-SS      1.45   0.90   316.1            +514.0      +455.3        +49.2
-TT      1.10   0.90   239.8            +670.4      +656.9        +5.7
-FF      1.10   0.70   239.8            +716.7      +756.3        -19.6
+SS      1.45   0.90   316.1            +444.1      +466.4        +67.8
+TT      1.10   0.90   239.8            +618.7      +650.6        +33.4
+FF      1.10   0.70   239.8            +677.7      +754.6        +9.1
 ======  =====  =====  ===============  ==========  ============  ============
 
-The SRAM paths stay inside the slice. The hold miss at FF is at the write data inputs, fed from the
-DMA queue, and sign-off found it too (-19.8 ps at ``wd_in[38]`` of one bank), among the hold misses
-listed below.
+The SRAM paths stay inside the slice. The least hold slack at FF is at an address input, fed from
+the access row registers, after the hold buffers of the ECO (r21 missed by 19.6 ps at the write data
+inputs).
 
 Reference model
 ===============
