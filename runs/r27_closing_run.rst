@@ -98,3 +98,74 @@ stubborn-tile passes the router grew to 43.8 GB and was killed by the kernel:
 
 Since the whole block now routes clean in 48 minutes, the ECO drops every signal wire after its
 repairs and routes the block again on its guides (commit f8105f2).
+
+The second ECO and sign-off
+---------------------------
+
+At commit f8105f2 the ECO made the same repairs (the run is repeatable at 14 threads) and routed the
+whole block again in 44 minutes to 0 violations (20,987 after the first pass; the stage took 52
+minutes in all). The flow's own
+timing then read:
+
+.. code-block:: text
+
+   before:  slow: setup WNS -0.2 TNS -0.2 hold WNS 20.0 ps  fast: setup WNS 311.0 TNS 0.0 hold WNS -1.4 ps
+   after:  slow: setup WNS 5.5 TNS 0.0 hold WNS 21.3 ps  fast: setup WNS 312.0 TNS 0.0 hold WNS -0.9 ps
+
+The repairs had reached +20.3 ps of setup and +10.0 ps of hold on the first route's parasitics, so
+the reroute took 15 ps of the setup margin and 11 ps of the hold margin back. (The summary's count
+of added cells, -270,865, subtracts the fillers that the ECO removes; it is wrong and not used.)
+
+The sign-off (``runs/r27_signoff.txt``) ended ``SIGNOFF FAIL veu_slice (not signed off): 25 passed;
+failed: clocks, rebuilt, record; open: slack, electrical``:
+
+==========  =========================================================================================
+Check       Result
+==========  =========================================================================================
+slack       34 of 36. Setup met everywhere (+5.5 ps in func at SS, ``lane[0].fma.e3_magnitude[45]`` to
+            ``e4_sticky``). Hold -0.9 ps at FF in func and shift at 1 of 10,717 endpoints
+            (``lane[0].results.prm_p1_q[6]`` to ``lane[0].bank.entry[12].entry_q[6]``), +21.3 ps at
+            SS and +11.1 ps at TT.
+electrical  7 of 13. Slew over 0.32 ns at 10 pins at SS, 6 at TT, 7 at FF, every one a clock gate's
+            SE pin on ``scan_en`` (worst ``lane[0].results.position[10].gate.icg/SE``, 0.3385 ns).
+            Capacitance passes.
+clocks      16 of 17. Every tree, port-skew and clock-slew item passes (port skew 31.6 ps at SS
+            against 58.1 ps, 0 of 600 port registers over; clock slew 33.8 ps at TT); the failure is
+            r21's pending row, under which nothing fails any more.
+rebuilt     0 of 4: the clone still held r21's views.
+record      10 of 16: the figures moved from r21's (cell area 7,396.5 against 7,011.3 um2, setup
+            +5.5 against -48.2 ps, hold -0.9 against -88.8 ps, power 34.6 against 32.8 mW).
+others      design, bench, coverage, mutants (30 of 30, control 20 of 20), gatesim (synthesized and
+            final netlists, 24 of 24), equiv, rtl, crossings, structure, size, placement, macros,
+            grid, routing, drc, lvs, corners, parasitics, power (34.6 mW at TT), ir (VDD 1.00%, VSS
+            0.77%), sdc, constrained, exceptions, goals and faults (3 of 3) pass.
+==========  =========================================================================================
+
+Our own checks in the same ``make signoff``: ``scripts/scan_shift`` passed (nine chains),
+``scripts/xprop_reset`` passed (no control output unknown in 536 cycles), ``scripts/bypass_group``
+passed (768 startpoints, 448 endpoints, 5,376 pairs single-cycle; bypass group +540.3 ps at SS in
+``runs/r27_bypass_ss.txt``), and ``scripts/measure_targets`` failed on the clk spread only
+(299.8 to 383.9 ps at SS, 84.2 ps, on the final database's SPEF; SLVT 0.83%; utilization 56.00%).
+
+After the run, the views of r27 were committed, ``signoff run --record`` wrote r27's figures to
+``runs/signoff.csv``, and the clocks row was taken out of ``signoff/pending``. No sign-off run has
+confirmed that state yet.
+
+Before and after
+----------------
+
+==========================  ==========================  ===============================
+Figure                      r21 (sign-off)              r27 (sign-off)
+==========================  ==========================  ===============================
+setup at SS                 -48.2 ps, 52 endpoints      +5.5 ps
+hold at FF                  -74.3 ps, 717 endpoints     -0.9 ps, 1 endpoint
+slew pins over at SS        478                         10
+port registers over skew    34 of 716                   0 of 600
+clk spread at SS            164.9 ps                    84.2 ps (``measure_targets``)
+global-route overflow       2,851 before iterations     0
+detailed route              3 h 45 min                  48 min, and 44 min in the ECO
+bypass group at SS          +384.6 ps                   +540.3 ps
+==========================  ==========================  ===============================
+
+Left open: the hold and slew misses (a second ECO round on the new route's parasitics is the next
+step), the clk spread, and a rebuild of every stage at one commit in an empty folder.

@@ -13,17 +13,22 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r21 with its signal wires">
+<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r27 with its signal wires">
 
-The routed slice of run r21 (RTL commit 0e62c94) with its signal wires, detailed-routed to 0
+The routed slice of run r27 (RTL commit ae540ba) with its signal wires, routed again by the ECO to 0
 violations, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
-**Status: not signed off.** The last complete sign-off is that of run r21 (RTL commit 0e62c94),
-which ended SIGNOFF OPEN with slack, electrical and clocks open. Run r27 (RTL commit ae540ba with the
-pipelined reset) is the closing run of the present flow: one `make signoff` in a clean clone built
-every stage to the detailed route at commit f2c1fab, and the stages from the ECO on at commit
-f8105f2, whose flow inputs up to the route are the same. Its sign-off is in progress; the figures
-below from r27 are those of the flow's own reports and `scripts/measure_targets`.
+**Status: not signed off.** Run r27 (RTL commit ae540ba with the pipelined reset) is the closing run
+of the present flow: one `make signoff` in a clean clone built every stage to the detailed route at
+commit f2c1fab, and the stages from the ECO on at commit f8105f2, whose flow inputs up to the route
+are the same. It ended SIGNOFF FAIL with 25 checks passing (DRC, LVS, routing, IR drop, gatesim of
+the final netlist among them). Two misses remain in the design: hold at FF by 0.9 ps at one endpoint,
+and slew over 0.32 ns at ten clock-gate SE pins on `scan_en` (0.3385 ns at worst), both left by the
+ECO's reroute after its repairs. The three failed checks were bookkeeping, settled by the commits
+after the run but not yet confirmed by another sign-off run: `clocks` passed every item but still held
+r21's pending row (removed), `rebuilt` compared r21's views (r27's are committed), and `record`
+compared r21's figures (r27's are recorded). `signoff/pending` lists the two misses with their
+figures.
 
 - The global route of the present netlist overflowed 24,335 times before its iterations (r23)
   because synthesis had put 6,434 buffers on the select and source nets without knowing where
@@ -34,10 +39,12 @@ below from r27 are those of the flow's own reports and `scripts/measure_targets`
   extracted timing, and the bypass group at +517.7 ps.
 - The ECO repairs slew, setup (20 ps margin) and hold (10 ps margin) on the routed parasitics and
   then routes the whole block again, because a route of only the changed nets stuck at 76
-  violations and ran out of memory (r27).
-- The `clk` tree is built by structure (`flow/clock_tree.tcl`) with a level of tap drivers. After
-  routing, its registers' insertion at SS spreads over 84.4 ps (299.0 to 383.4 ps), which misses the
-  specification's 60 ps (r21's stock tree: 164.9 ps).
+  violations and ran out of memory (r27). The ECO took 52 minutes and routed to 0 violations; sign-off
+  then read setup +5.5 ps at SS and hold -0.9 ps at FF: the reroute used up most of the margins.
+- The `clk` tree is built by structure (`flow/clock_tree.tcl`) with a level of tap drivers. On the
+  final database its registers' insertion at SS spreads over 84.2 ps (299.8 to 383.9 ps), which
+  misses the specification's 60 ps (r21's stock tree: 164.9 ps). Port skew passes with 31.6 ps
+  against 58.1 ps.
 - The core reset is pipelined (rst_n registered by the top edge and again in each band, two cycles
   of latency), which took r21's worst setup path off the 640 ps input budget.
 
@@ -52,30 +59,29 @@ netlist (46,737 cells, 5,994.6 um2) fills it to 48.37% at the start.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: -48.2 ps in func at SS, 52 of 10,295 endpoints (worst `rst_n` to `lsu.access_enable[1]`), without the ECO | run r21 |
-| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -74.3 ps at FF (717 endpoints), -77.9 ps at TT and -88.8 ps at SS, without the ECO | run r21 |
-| Bypass path group | no exception, meets the clock | +384.6 ps worst slack at SS, routed and extracted; 768 startpoints and 448 endpoints, every bypass path single-cycle (`scripts/bypass_group`) | run r21 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: +5.5 ps in func at SS (worst `lane[0].fma.e3_magnitude[45]` to `lane[0].fma.e4_sticky`), met at TT and FF and in shift | run r27 |
+| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: -0.9 ps at FF at 1 of 10,717 endpoints (`lane[0].results.prm_p1_q[6]` to `lane[0].bank.entry[12].entry_q[6]`); +21.3 ps at SS and +11.1 ps at TT | run r27 |
+| Bypass path group | no exception, meets the clock | +540.3 ps worst slack at SS on the final database; 768 startpoints and 448 endpoints, every bypass path single-cycle (`scripts/bypass_group`) | run r27 |
 | Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload` |
-| Size | about 50,000 cells (estimate) | 46,737 synthesized cells (5,994.6 um2), 48,030 placed (6,603.2 um2), plus 2,809 um2 SRAM; 53,442 instances after the tree | run r24 |
-| Outline | 4:1, 48% starting utilization; die at most 18,962 um2 | die 68.85 x 275.40 um (18,961 um2), core 67.77 x 271.08 um, fixed at RTL freeze with 47.92% at start; the pipelined reset's netlist fills it to 48.37% | runs r21 (freeze) and r24, `scripts/check_floorplan` |
-| SLVT share | at most 35% of cells | 0.49% of the final cells (258 of 52,814) | run r21, `scripts/measure_targets` |
-| Clock tree | clk spread at most 60 ps at SS (specification) | after the tree: 298.5 to 362.3 ps at SS without derates (63.8 ps), mean 320.4 ps at SS and 202.6 ps at FF; not yet routed. Last routed: 300.6 to 465.5 ps (164.9 ps, fails) | runs r24 and r21, `scripts/measure_targets` |
-| Routing | signals M1 to M7, power M8 and M9 | r21: global route without overflow; detailed route 0 violations at the tenth pass, from 28,434 after the first; sign-off routing check passes. Present netlist: about 23,800 global-route overflows before the iterations and 8 after 30 of them; not detail-routed | runs r21, r23 and r24 |
-| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.765%, VSS 0.776%, ideal supplies on the four M9 pins; 32.8 mW total at TT on the workload case | run r21 |
-| Slew | the kit's 0.32 ns at every corner | sign-off: 478 pins over at SS and 5 at TT, none at FF, without the ECO | run r21 |
-| Clock skew at port registers | sign-off's port budget | 59.7 ps at SS against 58.1 ps on `clk`, 34 of 716 port registers over; `ring_clk` passes | run r21 |
-| Scan | full scan, clock gating throughout | 8 chains on clk (609-610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r21, `make scan-sim` |
-| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state); passes in run r21 | `make xprop` |
-| Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 (100%) | `make test`, CI on commit 47b7261 |
-| Coverage | 90% of lines and branches | 624 of 624 lines, 210 of 210 branches (100%), one branch excluded with a proof | `make test`, CI on commit 47b7261 |
+| Size | about 50,000 cells (estimate) | 46,737 synthesized cells (5,994.6 um2); 48,175 placed in the final database, 7,396.5 um2, plus 2,809 um2 SRAM | run r27 |
+| Outline | 4:1, 48% starting utilization; die at most 18,962 um2 | die 68.85 x 275.40 um (18,961 um2, sign-off goal passes), core 67.77 x 271.08 um, fixed at RTL freeze with 47.92% at start; the pipelined reset's netlist fills it to 48.37%, 56.00% at the end | runs r21 (freeze) and r27, `scripts/check_floorplan` |
+| SLVT share | at most 35% of cells | 0.83% of the final cells (399 of 48,175) | run r27, `scripts/measure_targets` |
+| Clock tree | clk spread at most 60 ps at SS (specification) | 299.8 to 383.9 ps at SS on the final database's extracted parasitics (84.2 ps, fails); FF 191.9 to 244.0 ps. r21's stock tree: 164.9 ps | run r27, `scripts/measure_targets` |
+| Routing | signals M1 to M7, power M8 and M9 | global route without overflow; detailed route 0 violations in 48 minutes (r21: 3 hours 45 minutes), and again after the ECO; sign-off routing, DRC and LVS pass | run r27 |
+| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 1.00%, VSS 0.77%, ideal supplies on the four M9 pins; 34.6 mW total at TT on the workload case | run r27 |
+| Slew | the kit's 0.32 ns at every corner | sign-off: 10 pins over at SS, 6 at TT and 7 at FF, all clock-gate SE pins on `scan_en` (worst 0.3385 ns) | run r27 |
+| Clock skew at port registers | sign-off's port budget | 31.6 ps at SS against 58.1 ps on `clk`, 0 of 600 port registers over; `ring_clk` passes | run r27 |
+| Scan | full scan, clock gating throughout | 8 chains on clk (609-610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r27, `make scan-sim` |
+| Unknowns after reset | no control output unknown | none in 536 checked cycles (Icarus, four-state) | run r27, `make xprop` |
+| Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 (100%) | run r27 |
+| Coverage | 90% of lines and branches | 624 of 624 lines, 210 of 210 branches (100%), one branch excluded with a proof | run r27 |
 
-Runs r11 and r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r25 that of
-ae540ba (`runs/` has each run's
-record). The bench, mutant and coverage figures are from the sign-off's function checks of CI on commit
-47b7261, the RTL with the pipelined reset. Sign-off figures come from the whole `signoff run` of `make signoff` (run r21); the others
-from our flow's own sessions with both corners loaded. Figures that
-rest on the SRAM's timing view are estimates, because the kit gives that view at the typical corner
-only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70 early at FF).
+Runs r11 and r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r27 that of
+ae540ba (`runs/` has each run's record). Sign-off figures come from the whole `signoff run` of
+`make signoff` in run r27 (`runs/r27_signoff.txt`), the bench, mutant and coverage figures from the
+same run, and the others from our flow's own sessions or scripts on r27's final database. Figures
+that rest on the SRAM's timing view are estimates, because the kit gives that view at the typical
+corner only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70 early at FF).
 
 The one excluded branch is the carry out of the add lane's near-path rounding, which no operands can
 reach. `formal/add_near_carry.ys` proves it with a SAT solver over all operands, and
@@ -84,9 +90,10 @@ that does not hold. Both run in `make test`.
 
 ## Open items
 
-- Sign-off of run r27 (below, once its `make signoff` ends), and release 1.0 after a sign-off
-  that passes.
-- The `clk` spread after routing is 84.4 ps at SS against the specification's 60 ps (r27). What is
+- Hold at FF (-0.9 ps, one endpoint) and slew at ten clock-gate SE pins (run r27). A second ECO
+  round on the new route's parasitics should close both; release 1.0 follows a sign-off that
+  passes.
+- The `clk` spread after routing is 84.2 ps at SS against the specification's 60 ps (r27). What is
   left comes from the tap drivers: the trunk end by the register files feeds six of them across
   its band, a sparse band's two, and their outputs differed by 24 ps on r26's placement.
 - r27 built the stages up to the route at commit f2c1fab and the rest at f8105f2. The flow inputs
