@@ -124,10 +124,10 @@ A8   In the sign-off of run r21 the worst setup  high      ``rst_n`` is sampled 
      input delay leaves.                                   are derived again with it.        latency
 A9   The stock tree builder put the clock gates  high      The clk tree is built by          measure_targets, which
      on a tree of their own and balanced it                structure: a spine and binary     holds the spread to 60
-     against the registers with chains of delay            trunk down the centre line, 16    ps at SS and fails on
-     buffers. In run r21 the clk insertion                 band taps, gates copied and       r21 (164.9 ps); runs
-     delay ran from 300.6 to 465.5 ps at SS,               placed by their registers,        r22 to r24
-     capture clocks came about 100 ps after                matched group buffers and leaves
+     against the registers with chains of delay            trunk down the centre line, tap   ps at SS and fails on
+     buffers. In run r21 the clk insertion                 drivers, band taps, gates copied  r21 (164.9 ps) and on
+     delay ran from 300.6 to 465.5 ps at SS,               and placed by their registers,    r27 (84.2 ps); runs
+     capture clocks came about 100 ps after                matched group buffers and leaves  r22 to r27
      launch clocks, and hold missed by 88.8 ps             of up to 16 registers.
      at sign-off.
 A10  A chain register at SDFHx1 drove 29.3 fF    medium    SDFH x1 to x4 and the clock       sign-off electrical
