@@ -20,6 +20,8 @@ proc slack_summary {label} {
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner]]
   }
+  append line [format "  slew pins over %d, capacitance pins over %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line
   return $line
 }
@@ -42,27 +44,57 @@ read_constraints
 set summary [list [slack_summary "before:"]]
 
 # Repair on extracted parasitics
-# The round repairs, legalizes only new and resized cells and routes the
-# block again. It is skipped when setup and hold are met at both corners. A
-# second round would need parasitics of the new route, which this session
-# cannot extract without rewriting the wires, so there is one.
+# A round repairs, legalizes only new and resized cells, routes the block
+# again, writes the database and then extracts the new route. The next
+# round, if any, repairs on that extraction. Rounds stop when setup and hold
+# are met at both corners and no pin is over its slew or capacitance limit.
 proc met {} {
   foreach corner {slow fast} {
     if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
       return 0
     }
   }
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    return 0
+  }
   return 1
 }
 
-set rounds 1
+# Fill, supplies, the stage's database and the extraction of its route
+# The database is written before extraction, which rewrites the routed
+# wires in it (run r20); a later round drops those wires anyway.
+proc write_routed {label} {
+  global block vt_tags build_dir rules summary
+  remove_fillers
+  set fillers {}
+  foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement
+  global_connect
+  write_db $build_dir/8_eco.odb
+  write_def $build_dir/8_eco.def
+  write_verilog $build_dir/8_eco.v
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/8_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_eco.spef
+  }
+  lappend summary [slack_summary $label]
+}
+
+set rounds $eco_rounds
 set clock_slew_limit 70.0
 set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set clock_buffers 0
 set touched_total 0
 set markers 0
 set start_insts [llength [$block getInsts]]
+set round_count 0
 for {set round 1} {$round <= $rounds && ![met]} {incr round} {
+  incr round_count
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_electrical_before_$round.rpt
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -119,11 +151,11 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
   # Slew and capacitance first: on the r15 route 320 pins were over the
   # kit's 320 ps slew limit at SS, and repair_timing leaves those alone.
   # The margin keeps the repaired pins clear of the limit once rerouted.
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 
   # Pin swaps and buffer removal change nets without a new or resized cell
   # to show it, so both are left out here.
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin \
     -skip_pin_swap -skip_buffer_removal
 
   # Only new and resized cells move in legalization
@@ -185,34 +217,21 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
     if {[string match "violation type*" $line]} { incr markers }
   }
   close $stream
+  puts "eco round $round: detailed route violations $markers"
+  lappend summary "round $round: detailed route violations $markers"
+  write_routed "after round $round:"
 }
 set changed [expr {[llength [$block getInsts]] - $start_insts}]
 
-# Fill and supplies
-remove_fillers
-set fillers {}
-foreach vt $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+# With no round run the routed block stands as it is
+if {!$round_count} {
+  write_routed "after:"
 }
-filler_placement $fillers
-check_placement
-global_connect
-
-write_db $build_dir/8_eco.odb
-write_def $build_dir/8_eco.def
-write_verilog $build_dir/8_eco.v
-
-# Timing after the ECO
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/8_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_eco.spef
-}
-lappend summary [slack_summary "after:"]
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_electrical.rpt
 
 set report [open $build_dir/reports/8_eco_summary.txt w]
 puts $report [join $summary \n]
-puts $report "nets rerouted $touched_total, cells added $changed (clock buffers $clock_buffers), detailed route violations $markers"
+puts $report "rounds $round_count, nets rerouted $touched_total, instances added $changed (fillers included), clock buffers $clock_buffers, detailed route violations $markers"
 set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
 puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
 puts $report "runtime [expr {[clock seconds] - $start}] s"

@@ -21,6 +21,8 @@ proc slack_summary {label} {
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner]]
   }
+  append line [format "  slew pins over %d, capacitance pins over %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line
   return $line
 }

@@ -116,6 +116,17 @@ set hold_margin 10
 set slew_margin 10
 set cap_margin 10
 
+# ECO margins
+# The ECO's full reroute moved routed timing by up to 15 ps of setup and
+# 11 ps of hold against the parasitics that the repairs saw, and ten clock
+# gates' SE pins on scan_en came out at 338 ps of slew at SS after a repair
+# with a 10% margin (run r27). The ECO repairs hold and slew with more to
+# spare, and checks the rerouted block on its own extraction before it
+# stops (flow/eco.tcl).
+set eco_hold_margin 20
+set eco_slew_margin 20
+set eco_rounds 2
+
 # Scan
 set scan_chain_count 8
 set scan_end_reach 30.0
