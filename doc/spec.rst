@@ -546,7 +546,10 @@ case replay ``workload``                          FMA, add, convert, load and st
                                                   least of the five slots' checked ops per 1,000
                                                   steady cycles, and gives the activity for power.
 case replay ``bypass``                            Every bypass source read by every operand, before
-                                                  and at each stage.
+                                                  and at each stage. Each register is also read
+                                                  while FMA C1 holds an older result, after idle
+                                                  FMA slots that name it and while an FMA to it is
+                                                  held.
 case replays ``units``, ``exact``, ``saturate``   Unit corner cases, exact operations that raise no
                                                   flag, and conversions at scale 31.
 case replay ``interrupt``                         A take in every cycle of a dense FMA schedule and

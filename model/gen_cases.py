@@ -185,7 +185,8 @@ def case_workload():
 
 def case_bypass():
     rng = random.Random(1003)
-    case = Case("bypass", scale=4, notes=["every bypass source read by every operand, before and at each stage"])
+    case = Case("bypass", scale=4, notes=["every bypass source read by every operand, before and at each stage",
+                                          "registers read while FMA C1 holds an older result"])
     target = 0
     results = list(range(4, 10))
     load_words = []
@@ -246,6 +247,46 @@ def case_bypass():
             while case.cycle < send + len(readers):
                 case.tick()
     case.run_until_quiet()
+
+    # Idle FMA slots naming every register
+    # C1 keeps the last FMA result while no FMA lands, and that result must not be written
+    # again. Each register is sent after an FMA from its idle slot would have landed.
+    s = case.cycle
+    for register in range(16):
+        case.at(s + register, prm_in_valid=1, prm_in_dst=register,
+                prm_in_data=pair(random_normal(rng, -2, 2), random_normal(rng, -2, 2)))
+    case.at(s + 16, fma_valid=1, fma_op=0, fma_dst=15, fma_a=1, fma_b=2, fma_c=3)
+    for register in range(16):
+        case.at(s + 17 + register, fma_op=rng.randrange(8), fma_dst=register,
+                fma_a=rng.randrange(16), fma_b=rng.randrange(16), fma_c=rng.randrange(16))
+        case.at(s + 41 + register, prm_valid=1, prm_src=register)
+    while case.cycle < s + 41:
+        case.tick()
+    regs = case.model.regs
+    assert all(regs[register] != regs[15] for register in range(15))
+    previous = regs[15]
+    case.run_until_quiet()
+
+    # Held FMA results over C1's older result
+    # An FMA to each register is held by a take at offset 1 to 4, and the register is sent in
+    # every cycle from the take until after the re-injection lands. Each send before it must
+    # show the old value, while C1 still holds the result that landed before.
+    for register in range(16):
+        s = case.cycle
+        offset = register % 4 + 1
+        take = s + 5 - offset
+        back = take + 8
+        case.at(s, fma_valid=1, fma_op=4, fma_dst=register,
+                fma_a=(register + 1) % 16, fma_b=(register + 2) % 16)
+        case.at(take, int_take=1)
+        case.at(back, int_return=1)
+        for t in range(take, back + offset + 2):
+            case.at(t, prm_valid=1, prm_src=register)
+        while case.cycle <= take:
+            case.tick()
+        assert case.model.regs[register] != previous
+        case.run_until_quiet()
+        previous = case.model.regs[register]
     return case
 
 
