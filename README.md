@@ -104,8 +104,12 @@ that does not hold. Both run in `make test`.
   UPDATE's request is held). Two are believed to be equivalent and have no test: the core-side
   `ring_reset_sync` reset value only matters while `reset_done` holds the status request low, and
   an always-enabled status gate on the ring side shows a newer status word earlier, which the
-  specification allows. The fifth, `entry_live[0]` forced in the file's write select, has not been
-  analysed.
+  specification allows. The fifth, `entry_live[0]` stuck at 1 in the FMA port's write select of
+  r4, is visible at the ports. FMA C1 keeps its last result, and the mutant writes it to r4 after
+  an idle FMA slot that names r4 and while an FMA to r4 is held by an interrupt. The `bypass` case
+  now covers both for every register, and the mutant fails it at cycle 362 (sign-off's seed-2 draw
+  and a copy of the RTL with the mutation). The seed-2 draw was run again and leaves only the two
+  believed equivalent.
 - A reset-pipeline fault (the execution band's reset taking `rst_n` a stage early) passes the bench
   and is believed invisible at the ports; that is not proven.
 
