@@ -14,12 +14,17 @@ test: model-test cases-check formal abutment function
 model-test:
 	python3 model/test_fp.py
 
-# Proofs behind coverage exclusions; the negative proof must find its counterexample
+# Proofs, each with a negative run that must find its counterexample. In the sby file those
+# runs are the tasks marked expect fail.
 formal:
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/formal.log formal/add_near_carry.ys
 	! yosys -q -l $(BUILD)/formal_negative.log formal/add_near_carry_negative.ys >/dev/null 2>&1
 	grep -q 'model found: FAIL' $(BUILD)/formal_negative.log
+	yosys -q -l $(BUILD)/reset_flags.log formal/reset_flags.ys
+	! yosys -q -l $(BUILD)/reset_flags_negative.log formal/reset_flags_negative.ys >/dev/null 2>&1
+	grep -q 'model found for base case: FAIL' $(BUILD)/reset_flags_negative.log
+	sby -f -j 1 --prefix $(BUILD)/ring_survivors formal/ring_survivors.sby >$(BUILD)/ring_survivors.log
 
 # Two copies of the committed abstract side by side. The negative run moves
 # ring_out_data[17] up by one M4 track (48 nm) and must fail on that pin.

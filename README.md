@@ -101,17 +101,47 @@ that does not hold. Both run in `make test`.
   at one commit has not been run since.
 - Mutants of a second draw (`signoff run --seed 2`): of its five survivors, two now fail on new
   tests (FMA vectors at the addend's pinning boundary, and a ring step that raises flags while an
-  UPDATE's request is held). Two are believed to be equivalent and have no test: the core-side
-  `ring_reset_sync` reset value only matters while `reset_done` holds the status request low, and
-  an always-enabled status gate on the ring side shows a newer status word earlier, which the
-  specification allows. The fifth, `entry_live[0]` stuck at 1 in the FMA port's write select of
+  UPDATE's request is held). The fifth, `entry_live[0]` stuck at 1 in the FMA port's write select of
   r4, is visible at the ports. FMA C1 keeps its last result, and the mutant writes it to r4 after
   an idle FMA slot that names r4 and while an FMA to r4 is held by an interrupt. The `bypass` case
   now covers both for every register, and the mutant fails it at cycle 362 (sign-off's seed-2 draw
-  and a copy of the RTL with the mutation). The seed-2 draw was run again and leaves only the two
-  believed equivalent.
-- A reset-pipeline fault (the execution band's reset taking `rst_n` a stage early) passes the bench
-  and is believed invisible at the ports; that is not proven.
+  and a copy of the RTL with the mutation). The seed-2 draw was run again and leaves survivors 15
+  and 25, which the next two items cover. Neither is equivalent to the RTL.
+- Survivor 25 holds the output of the core-side `ring_reset_sync` at 1. The draw ORs a 1 onto the
+  flop's input, so the output stays at 1 after the reset as well, and the core no longer drops its
+  status request while the ring side is in reset. This is visible at the ports. In a PDR
+  counterexample a CAPTURE in the fourth ring cycle after a one-cycle ring reset returns
+  0x00000002, a flag raised just after that reset, where the RTL has restarted its handshake and
+  still returns 0. The Reset section of the interface specification allows zeros or the status
+  that has arrived in those cycles. `formal/ring_survivors.sby` proves with PDR, from reset of both
+  domains, with scan shift off and for any ratio of the two clocks, that the mutant's
+  `ring_out_op` and `scale` equal the RTL's and that its `ring_out_data` differs only in bits
+  [20:16] and [7:0] of a CAPTURE answer. Whether every such answer also meets the 12-ring-cycle
+  rule of the Ring section is not proven.
+- Survivor 15 enables the ring-side status gate in every cycle, so the ring side copies the core's
+  status word register at every ring edge instead of once per handshake. This is visible at the
+  ports and is not always allowed. The register has no reset, and until the core first sends its
+  status after power-up a CAPTURE can return whatever it came up with. In a PDR counterexample a
+  CAPTURE in the second ring cycle after reset returns 0x00080000 where the RTL returns 0, and the
+  specification allows only zeros or status that has arrived there. The same proof shows that the
+  mutant differs from the RTL only in bits [20:16] and [7:0] of a CAPTURE answer, and that these
+  bits then equal the core's status word register one ring edge earlier. After the first status
+  word the mutant's answer is therefore as new as the RTL's or newer. In silicon it would sample the
+  register without the handshake that the sign-off configuration names as the crossing's
+  qualifier. The model is zero-delay, with each synchronizer as two flops.
+- The reset-pipeline fault (the execution band's reset taking `rst_n` a stage early) is visible at
+  the ports. With `rst_n` low for a single cycle the units leave reset one cycle before the issue
+  stage clears its E1 valids, so an op issued in the cycle before the reset enters its unit and
+  raises its flags after the reset. A 16-cycle bounded search on a miter of the core domain (ring
+  stage and SRAMs as black boxes) found the difference on `flag_set`. In a simulation at the ports
+  an sNaN goes into r1 through the permute input in cycle 201, an add r2 = r1 + r1 is issued in
+  cycle 206 and `rst_n` is low in cycle 207 only. A CAPTURE 28 ring cycles later returns 0x00000001
+  (invalid) with the fault and 0 from the RTL. The Reset section of the interface specification
+  clears the flags and gives an op issued before R no effect after it, so the fault breaks the
+  specification. `formal/reset_flags.ys` proves by induction on the RTL that `flag_set[4:0]` stays
+  0 in the four cycles after a core reset, with the units' raw flags cut and left free. Its
+  negative run applies the fault and finds a counterexample, so `make formal` catches the fault.
+  The bench has no case for it yet (a one-cycle reset while a flagged op is in flight).
 
 ## Tools
 
