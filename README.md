@@ -117,7 +117,8 @@ that does not hold. Both run in `make test`.
   domains, with scan shift off and for any ratio of the two clocks, that the mutant's
   `ring_out_op` and `scale` equal the RTL's and that its `ring_out_data` differs only in bits
   [20:16] and [7:0] of a CAPTURE answer. Whether every such answer also meets the 12-ring-cycle
-  rule of the Ring section is not proven.
+  rule of the Ring section is not proven. A PDR run of that rule on the RTL and on each of the two
+  survivors, with 8 or 9 `clk` edges per ring cycle, was stopped after 28 minutes without a result.
 - Survivor 15 enables the ring-side status gate in every cycle, so the ring side copies the core's
   status word register at every ring edge instead of once per handshake. This is visible at the
   ports and is not always allowed. The register has no reset, and until the core first sends its
