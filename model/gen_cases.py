@@ -959,7 +959,8 @@ def case_dma():
 def case_reset():
     rng = random.Random(1006)
     case = Case("reset", scale=9, notes=["core reset with ops in flight, a handler active and DMA requests in every cycle",
-                                         "a bundle access and a DMA request in the first cycle after each reset"])
+                                         "a bundle access and a DMA request in the first cycle after each reset",
+                                         "flagged ops of every unit before 1-, 2- and 4-cycle resets, and a CAPTURE after each"])
     infinity, zero, largest = 12, 13, 14
 
     def preset(start):
@@ -1106,7 +1107,50 @@ def case_reset():
         case.dma(0, address)
     read_out_registers(case, 0x380)
     case.run_until_quiet()
+
+    # Flagged ops into a quiet core reset
+    for low_cycles in (1, 2, 4):
+        flagged_ops_into_reset(case, low_cycles)
+
+    # A flag raised after the last reset still reaches the status
+    t = case.cycle
+    case.at(t, prm_in_valid=1, prm_in_dst=6, prm_in_data=pair(f32(1.5), f32(1.5)),
+            cvt_valid=1, cvt_op=0, cvt_dst=7, cvt_src=6)
+    case.run_until_quiet()
     return case
+
+
+def flagged_ops_into_reset(case, low_cycles):
+    """Every unit raises a flag in each of the six cycles before a core reset, the add from an sNaN
+    in r1, the FMA and the convert from the largest finite number in r5. All of these ops are
+    issued before the reset, so a CAPTURE well after it must read no flag at all."""
+    start = case.cycle
+    fall = start + 8
+    first_reset = fall + RESET_LATENCY
+    case.at(start + 2, prm_in_valid=1, prm_in_dst=1, prm_in_data=pair(SNAN, SNAN))
+    case.at(start + 3, prm_in_valid=1, prm_in_dst=5, prm_in_data=pair(MAX, MAX))
+    for t in range(first_reset - 6, first_reset):
+        case.at(t, add_valid=1, add_op=0, add_dst=2, add_a=1, add_b=1,
+                fma_valid=1, fma_op=4, fma_dst=3, fma_a=5, fma_b=5, fma_c=0,
+                cvt_valid=1, cvt_op=0, cvt_dst=4, cvt_src=5)
+    for k in range(low_cycles):
+        case.at(fall + k, rst_n=0)
+
+    # The flags are all raised before the reset, and none may come back after it
+    raised = 0
+    while case.cycle < first_reset:
+        case.tick()
+        raised |= case.model.flags
+    assert raised == 0x1B, "flagged ops raised %02x before the reset" % raised
+
+    # The CAPTURE comes 140 cycles after the last low rst_n, clear of the ring side's refusals
+    capture = fall + low_cycles - 1 + 140
+    case.capture(capture)
+    case.run(fall + low_cycles - case.cycle)
+    while case.cycle < capture + 52:
+        inputs, _ = case.tick()
+        assert not (inputs["fma_valid"] or inputs["add_valid"] or inputs["cvt_valid"] or not inputs["rst_n"])
+    assert case.capture_flags[capture] == 0, "flags %02x after the reset" % case.capture_flags[capture]
 
 
 # Ties and error cases
