@@ -561,12 +561,19 @@ case replay ``dma``                               DMA reads and writes against b
 case replay ``collide``                           Ties between every pair of units, bank conflicts
                                                   and broken interrupt guarantees.
 case replay ``reset``                             Core reset with ops in flight, a handler active
-                                                  and DMA requests in every cycle around it.
+                                                  and DMA requests in every cycle around it. Resets
+                                                  of 1, 2 and 4 cycles after six cycles of FMA, add
+                                                  and convert ops that raise flags, each followed
+                                                  by a CAPTURE that must read no flag.
 the ring run                                      Counts, CAPTURE and UPDATE, the scale under
                                                   traffic and the refusal guard.
 ``ring_reset``, ``core_reset``                    Each reset alone in mid-traffic, with an access in
                                                   the first cycle after it ends.
 ================================================  ==================================================
+
+Every run starts with both resets and sends a CAPTURE in each of the first three ring cycles after
+them. The core has sent no status word yet, so each answer must be a refusal or zeros (with
+``ring_overrun`` set if an earlier one was refused), and an unknown bit fails the check.
 
 The case replay ``reset`` with ``ring_reset`` and ``core_reset`` make up the reset runs. Sign-off runs
 the bench on the RTL and on the netlists, with coverage and mutants, through the installed

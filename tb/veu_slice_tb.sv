@@ -1204,6 +1204,7 @@ module veu_slice_tb;
   typedef enum int {JOB_SYNC, JOB_PASS, JOB_FORWARD, JOB_TARGET, JOB_RESET, JOB_RAW} ring_job_t;
 
   bit overrun = 0;
+  bit overrun_known = 1;
   int last_update_edge = -1000;
   int sample_edge = 0;
   real sample_time = 0.0;
@@ -1225,6 +1226,10 @@ module veu_slice_tb;
     bounds = flag_bounds(capture);
     checks++;
     scale_at(capture, 0.0, first, second);
+    if (!overrun_known)
+      bench_error("status read while ring_overrun is unknown");
+    if ($isunknown(status))
+      fail($sformatf("ring edge %0d %s: status word %08h has unknown bits", sample_edge, what, status));
     if ((status[7:0] & bounds[15:8]) != bounds[15:8] || (status[7:0] & ~bounds[7:0]) != 0)
       fail($sformatf("ring edge %0d %s: status flags %02h, expected every bit of %02h and none outside %02h",
                      sample_edge, what, status[7:0], bounds[15:8], bounds[7:0]));
@@ -1323,12 +1328,16 @@ module veu_slice_tb;
         refused = !either && (job_how != RING_AUTO || sample_edge - last_update_edge < 12);
         if (either && op != RING_UPDATE)
           bench_error("only an UPDATE may be refused or forwarded at will");
-        if (job_kind == JOB_TARGET && refused)
+        if (job_kind == JOB_TARGET && refused) begin
           overrun = 1;
+          overrun_known = 1;
+        end
         if (job_kind == JOB_TARGET && !refused && !either && op == RING_UPDATE) begin
           clears.push_back('{at: sample_time, mask: data[7:0], windowed: 1, uncertain: 0});
-          if (data[8])
+          if (data[8]) begin
             overrun = 0;
+            overrun_known = 1;
+          end
           scale_set(sample_time, int'(data[20:16]), GUARD_NS);
           last_update_edge = sample_edge;
         end
@@ -1361,8 +1370,10 @@ module veu_slice_tb;
           // CAPTURE or UPDATE with count 0, refused within 12 ring cycles of the last UPDATE
           if (either) begin
             // An UPDATE that is forwarded here starts the guard but never reaches the core
-            if (out_op === RING_SHIFT && out_data === 32'h0)
+            if (out_op === RING_SHIFT && out_data === 32'h0) begin
               overrun = 1;
+              overrun_known = 1;
+            end
             else if (out_op === RING_SHIFT && out_data === data)
               last_update_edge = sample_edge;
             else
@@ -1391,6 +1402,7 @@ module veu_slice_tb;
       if (job_kind == JOB_RESET) begin
         ring_rst_n = 1'b1;
         overrun = 0;
+        overrun_known = 1;
         last_update_edge = -1000;
       end
       job_out_op = out_op;
@@ -1449,6 +1461,30 @@ module veu_slice_tb;
     ring_job(JOB_TARGET, 1, RING_UPDATE, update_word(scale, clear, clear_overrun), how);
   endtask
 
+  // CAPTUREs in the first ring cycles after power-up, before the core has sent a status word.
+  // Each is refused or served with zeros, since the core has no flag and scale 0. The core's
+  // status word register has no reset, so a ring side that copied it outside the handshake would
+  // answer with its power-up contents here. A refusal sets ring_overrun, which a later answer shows.
+  task automatic power_up_captures(input int cycles);
+    logic [1:0] out_op;
+    logic [31:0] out_data;
+    for (int i = 1; i <= cycles; i++) begin
+      ring_step(RING_CAPTURE, {8'h0, 24'($urandom)}, out_op, out_data);
+      checks++;
+      if (out_op === RING_SHIFT && out_data === 32'h0) begin
+        if (!overrun)
+          overrun_known = 0;
+      end
+      else if (out_op === RING_SHIFT && out_data === 32'h100 && (overrun || !overrun_known)) begin
+        overrun = 1;
+        overrun_known = 1;
+      end
+      else
+        fail($sformatf("CAPTURE in ring cycle %0d after power-up: expected out 1/00000000%s actual %0d/%08h",
+                       i, overrun || !overrun_known ? " or 1/00000100" : "", out_op, out_data));
+    end
+  endtask
+
   // Both resets from the start, then the ring passes data at once
   task automatic start_up();
     ring_rst_n = 1'b0;
@@ -1457,7 +1493,7 @@ module veu_slice_tb;
     mode = DRIVE_MODEL;
     reset_left = 4;
     ring_reset(2);
-    ring_pass(3);
+    power_up_captures(3);
     ring_forwarding();
     ring_pass(8);
   endtask
@@ -1839,7 +1875,7 @@ module veu_slice_tb;
       if (out_op !== RING_SHIFT || out_data[7:0] !== case_flags)
         fail($sformatf("end of case field status[7:0] expected %02h actual %02h (ring out op %0d)",
                        case_flags, out_data[7:0], out_op));
-      if (out_data[8] !== 1'b0 || out_data[20:16] != 5'(case_had_reset ? 0 : case_scale))
+      if (out_data[8] !== 1'b0 || out_data[20:16] !== 5'(case_had_reset ? 0 : case_scale))
         fail($sformatf("end of case field status expected ring_overrun 0 and scale %0d, actual word %08h",
                        case_had_reset ? 0 : case_scale, out_data));
     end

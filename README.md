@@ -105,7 +105,7 @@ that does not hold. Both run in `make test`.
   r4, is visible at the ports. FMA C1 keeps its last result, and the mutant writes it to r4 after
   an idle FMA slot that names r4 and while an FMA to r4 is held by an interrupt. The `bypass` case
   now covers both for every register, and the mutant fails it at cycle 362 (sign-off's seed-2 draw
-  and a copy of the RTL with the mutation). The seed-2 draw was run again and leaves survivors 15
+  and a copy of the RTL with the mutation). The seed-2 draw was run again and left survivors 15
   and 25, which the next two items cover. Neither is equivalent to the RTL.
 - Survivor 25 holds the output of the core-side `ring_reset_sync` at 1. The draw ORs a 1 onto the
   flop's input, so the output stays at 1 after the reset as well, and the core no longer drops its
@@ -120,16 +120,23 @@ that does not hold. Both run in `make test`.
   rule of the Ring section is not proven. A PDR run of that rule on the RTL and on each of the two
   survivors, with 8 or 9 `clk` edges per ring cycle, was stopped after 28 minutes without a result.
 - Survivor 15 enables the ring-side status gate in every cycle, so the ring side copies the core's
-  status word register at every ring edge instead of once per handshake. This is visible at the
-  ports and is not always allowed. The register has no reset, and until the core first sends its
-  status after power-up a CAPTURE can return whatever it came up with. In a PDR counterexample a
-  CAPTURE in the second ring cycle after reset returns 0x00080000 where the RTL returns 0, and the
-  specification allows only zeros or status that has arrived there. The same proof shows that the
-  mutant differs from the RTL only in bits [20:16] and [7:0] of a CAPTURE answer, and that these
-  bits then equal the core's status word register one ring edge earlier. After the first status
-  word the mutant's answer is therefore as new as the RTL's or newer. In silicon it would sample the
-  register without the handshake that the sign-off configuration names as the crossing's
-  qualifier. The model is zero-delay, with each synchronizer as two flops.
+  status word register at every ring edge instead of once per handshake. The register has no reset,
+  so until the core first sends its status after power-up a CAPTURE can return whatever the register
+  came up with. In a PDR counterexample a CAPTURE in the second ring cycle after reset returns
+  0x00080000 where the RTL returns 0, and the specification allows only zeros or status that has
+  arrived there. `formal/ring_survivors.sby` also shows that the mutant differs from the RTL only in
+  bits [20:16] and [7:0] of a CAPTURE answer, which then equal the register one ring edge earlier.
+  Every bench run now sends a CAPTURE in each of the first three ring cycles after the power-up
+  resets, and each answer must be a refusal or zeros, compared with `===` so that an unknown bit
+  fails. The effect depends on the simulator's start values. Sign-off's bench check builds with
+  Verilator's `--x-initial unique` and runs from zeros, where the register comes up 0 and the mutant
+  passes, as the specification allows. Its mutant runs start from all ones, where the mutant answers
+  0x001F00FF in the second ring cycle. A copy of the RTL with the gate's enable tied to 1 fails every
+  run from all ones and from a random start (`actual 1/001f00ff` and `1/0001007b`) and passes every
+  run from zeros. The real RTL passes every run from zeros, all ones and two random starts. The seed-2
+  draw was run again and now catches survivor 15 on `case=saturate`, 29 of 30, leaving survivor 25.
+  The bench does not compile under Icarus (unpacked structs in the bench, an unpacked array parameter
+  in the RTL), so it has not been run in a four-state simulator.
 - The reset-pipeline fault (the execution band's reset taking `rst_n` a stage early) is visible at
   the ports. With `rst_n` low for a single cycle the units leave reset one cycle before the issue
   stage clears its E1 valids, so an op issued in the cycle before the reset enters its unit and
@@ -142,7 +149,14 @@ that does not hold. Both run in `make test`.
   specification. `formal/reset_flags.ys` proves by induction on the RTL that `flag_set[4:0]` stays
   0 in the four cycles after a core reset, with the units' raw flags cut and left free. Its
   negative run applies the fault and finds a counterexample, so `make formal` catches the fault.
-  The bench has no case for it yet (a one-cycle reset while a flagged op is in flight).
+  The `reset` case now ends with three rounds in which the FMA, the add (from an sNaN in r1) and
+  the convert raise flags in each of the six cycles before a core reset of one, two and four cycles,
+  and a CAPTURE 140 cycles after each reset must read 0. A copy of the RTL with the fault fails the
+  first round with `cycle 479 field status expected flags 00 and ring_overrun 0, actual word
+  0000000b`, the flags of the add and the FMA. It passes the two- and four-cycle rounds and every
+  other run, since the fault shows only after a one-cycle reset. The real RTL passes all three
+  rounds. Neither fault is a patch in `tests/faults`, so sign-off's faults check does not replay
+  them.
 
 ## Tools
 
