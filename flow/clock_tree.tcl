@@ -404,4 +404,62 @@ foreach point $points {
     incr driver_count
   }
 }
+# Scan enable of the gates
+# A gate moves to the centre of its leaves, and its copies take the
+# synthesized gate's SE net, so SE pins ended up to 60 um from the scan_en
+# buffer that drives them. Routed, those wires gave up to 402 ps of slew at
+# SS where the placement estimate saw 250 ps, and repair_design never
+# buffered them (run r28). Each gate therefore takes scan_en from the
+# buffered net whose scan flops lie nearest to it.
+set ::scan_port_net [[$block findBTerm scan_en] getNet]
+proc carries_scan_enable {net} {
+  while {$net ne $::scan_port_net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+set enable_points {}
+set enable_checked [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $enable_checked $name]} {
+    dict set enable_checked $name [carries_scan_enable $net]
+  }
+  if {![dict get $enable_checked $name]} continue
+  lassign [[$inst findITerm SE] getAvgXY] ok x y
+  lappend enable_points [list $x $y $net]
+}
+set moved_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set term [$inst findITerm SE]
+  set net [$term getNet]
+  if {$net eq "NULL" || ![carries_scan_enable $net]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set best $net
+  set best_distance inf
+  foreach point $enable_points {
+    lassign $point x y candidate
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne $net} {
+    $term disconnect
+    $term connect $best
+    incr moved_enables
+  }
+}
+puts "clock tree: $moved_enables gates take scan_en from a nearer buffer"
+
 puts "clock tree: $tap_count taps, $driver_count tap drivers, [expr {[llength $gates] + $copies}] gates ($copies copies), $group_count group buffers, $leaf_count leaf buffers"

@@ -88,6 +88,10 @@ set rounds $eco_rounds
 set clock_slew_limit 70.0
 set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set clock_buffers 0
+set slew_limit 320.0
+set split_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set split_buffers 0
+set dbu [$block getDbUnitsPerMicron]
 set touched_total 0
 set markers 0
 set start_insts [llength [$block getInsts]]
@@ -153,9 +157,60 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
   # The margin keeps the repaired pins clear of the limit once rerouted.
   repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 
+  # Loads still over the limit
+  # repair_design judges a net's wire by its own estimate, which put ten
+  # scan_en loads at about 250 ps where the extracted route gave 335 ps, so
+  # it left them alone through two rounds (run r28). Such loads are split
+  # off their net by a buffer halfway from the driver, as the clock pins
+  # above are.
+  set slow_loads [dict create]
+  set stream [open $build_dir/reports/8_eco_electrical_before_$round.rpt]
+  while {[gets $stream line] >= 0} {
+    if {![string match "*(VIOLATED)" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict lappend slow_loads [$net getName] $sink
+  }
+  close $stream
+  dict for {name sinks} $slow_loads {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "NULL"} continue
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] ok sink_x sink_y
+      set x [expr {$x + $sink_x / double([llength $sinks])}]
+      set y [expr {$y + $sink_y / double([llength $sinks])}]
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set x [expr {($x + $driver_x) / 2.0}]
+    set y [expr {($y + $driver_y) / 2.0}]
+    incr split_buffers
+    set buffer [odb::dbInst_create $block $split_buffer_master eco_splitbuf_$split_buffers]
+    set branch [odb::dbNet_create $block eco_splitnet_$split_buffers]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %d loads of %s over %.0f ps; buffer eco_splitbuf_%d at (%.2f, %.2f)" \
+      [llength $sinks] $name $slew_limit $split_buffers [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+
   # Pin swaps and buffer removal change nets without a new or resized cell
   # to show it, so both are left out here.
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin \
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin \
     -skip_pin_swap -skip_buffer_removal
 
   # Only new and resized cells move in legalization
@@ -231,7 +286,7 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_
 
 set report [open $build_dir/reports/8_eco_summary.txt w]
 puts $report [join $summary \n]
-puts $report "rounds $round_count, nets rerouted $touched_total, instances added $changed (fillers included), clock buffers $clock_buffers, detailed route violations $markers"
+puts $report "rounds $round_count, nets rerouted $touched_total, instances added $changed (fillers included), clock buffers $clock_buffers, split buffers $split_buffers, detailed route violations $markers"
 set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
 puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
 puts $report "runtime [expr {[clock seconds] - $start}] s"

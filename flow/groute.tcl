@@ -59,7 +59,7 @@ set summary [list [slack_summary "global route:"]]
 # With the tree balanced, hold repair here only has data paths to pad.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 # The incremental pass keeps the first pass's policy on overflow. Without
 # it, the two units of overflow left in r10 stopped the stage (GRT-0116).

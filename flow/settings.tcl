@@ -116,14 +116,13 @@ set hold_margin 10
 set slew_margin 10
 set cap_margin 10
 
-# ECO margins
-# The ECO's full reroute moved routed timing by up to 15 ps of setup and
-# 11 ps of hold against the parasitics that the repairs saw, and ten clock
-# gates' SE pins on scan_en came out at 338 ps of slew at SS after a repair
-# with a 10% margin (run r27). The ECO repairs hold and slew with more to
-# spare, and checks the rerouted block on its own extraction before it
-# stops (flow/eco.tcl).
-set eco_hold_margin 20
+# Margins at global route and in the ECO
+# Hold moved by 11 ps from global route to the detailed route, and the
+# ECO's full reroute moved setup by up to 15 ps and hold by 11 ps against
+# the parasitics that its repairs saw (run r27). Hold is repaired to 20 ps
+# from global route on, slew in the ECO with a 20% margin, and the ECO
+# checks each reroute on its own extraction before it stops.
+set route_hold_margin 20
 set eco_slew_margin 20
 set eco_rounds 2
 
