@@ -78,3 +78,7 @@ fails = "bench:run/case=interrupt"
 [[fault]]
 patch = "tests/faults/ring_count_not_decremented.patch"
 fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/reset_execute_early.patch"
+fails = "bench:run/case=reset"
