@@ -145,4 +145,12 @@ A11  The placer built none of the plan's bands.  high      Synthesis buffers are
      before its iterations. Synthesis had put              seeds and lane fences made the
      6,434 buffers on the select and source                overflow worse (r24 to r26).
      nets, placed between scattered loads.
+A12  Ten clock gates' SE pins on one scan_en     medium    Each clock gate takes scan_en     sign-off electrical
+     net ended at 335 ps of slew at SS after               from the buffered scan_en net     check; runs r28 and
+     two ECO rounds (r28). The tree moves each             whose scan flops lie nearest,     r29
+     gate to the centre of its leaves and its              after the tree places the gates.
+     copies take the synthesized gate's SE                 The ECO splits loads still over
+     net, so SE wires ran up to 60 um, and                 the limit on the extracted route
+     repair_design, judging by its wire                    onto a buffer halfway from their
+     estimate, saw about 250 ps and left them.             driver.
 ===  ==========================================  ========  ================================  ======================
