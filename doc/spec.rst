@@ -406,10 +406,13 @@ SRAM view, load path and SRAM hold included, is an estimate.
 The flow repairs timing with margins that cover the gap between its own figures and sign-off's. On
 the r21 route, the flow's routed and extracted setup slack at SS was -28.8 ps and sign-off's -48.2 ps
 on the same database, a gap of 19.4 ps, so setup is repaired with 20 ps to spare. Hold read the same
-in both (-88.8 ps at SS, -74.3 ps at FF), and the 10 ps hold margin covers the few picoseconds that
-flat timing at the top adds. Slew and capacitance are repaired with 10% margins at placement, after
-the tree and at global route, because r21 still had 478 pins over the slew limit at sign-off after a
-repair at global route without margin.
+in both (-88.8 ps at SS, -74.3 ps at FF). The tree is repaired with a 10 ps hold margin. From global
+route on the margin is 20 ps, because hold moved by 11 ps from global route to the detailed route and
+again by 11 ps through the ECO's reroute in run r27. Slew and capacitance are repaired with 10%
+margins at placement, after the tree and at global route, because r21 still had 478 pins over the
+slew limit at sign-off after a repair at global route without margin. The ECO repairs slew with a
+20% margin on the extracted route and repeats its round once on the extraction of its own reroute,
+since r27's reroute raised repaired pins by up to 17%.
 
 Static IR drop is limited to 3% per rail, about 19 mV at 0.63 V, counting each SRAM as 2 mW. At most
 35% of the cells may be SLVT, while LVT is unrestricted. The sign-off limits cap the cell count at
