@@ -8,9 +8,8 @@ abutted, to make its 512-bit vectors. Dispatch reaches every slice from the top 
 and the permute unit from the bottom edge. The only signals that pass between slices are those of
 the configuration ring.
 
-The slice is not signed off yet. Every figure below comes from the final database of run r27 (after
-its ECO) unless it names another source, and the open items at the end are those of that run's
-sign-off.
+Every figure below comes from the final database of run r29 (after its ECO) unless it names another
+source, and the open items at the end are those that stand after that run's sign-off.
 ``make handoff`` writes the views and the clock and SRAM figures again from whatever final database
 is in place, so the final database will renew them.
 
@@ -79,17 +78,18 @@ ring cycles from slice 0's inputs to slice 7's outputs. A CAPTURE or UPDATE carr
 in ``data[31:24]`` that every slice decrements, so slice k is reached with count k.
 
 The ring paths between neighbours are timed by the core's STA with the Liberty views. With
-``ring_clk`` at both pins at the same time, the FF view leaves about 114 ps of hold margin across the
-abutment (clock to ``ring_out_data[18]`` at the view's smallest load of 1.44 fF, less the hold arc
-of ``ring_in_data[18]``). The core's tree may therefore clock a slice's ring up to about that much
-later than its western neighbour's.
+``ring_clk`` at both pins at the same time, the FF view of r29 leaves at least 113.8 ps of hold
+margin across the abutment. That is the smallest clock to ``ring_out_data`` at the view's smallest
+load over all its input slews (139.3 ps, bit 2), less the largest hold constraint of the same
+``ring_in_data`` bit (25.4 ps). The core's tree may therefore clock a slice's ring up to about that
+much later than its western neighbour's.
 
 Clocks and insertion delay
 ==========================
 
 ``clk`` runs at 1162.5 ps and ``ring_clk`` at 10 ns, asynchronous to each other, both entering at
 the top edge. The table gives the delay from an ideal edge at each clock pin to the slice's
-registers, from the views sessions of ``make handoff`` on the r27 database
+registers, from the views sessions of ``make handoff`` on the r29 database
 (``build/flow/reports/9_views_CORNER.txt``). The mean is the arrival that the port budgets count
 from, and the earliest and latest registers are taken without the 5% derates. They equal the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` values of the rising edge in the Liberty
@@ -99,13 +99,13 @@ views.
 Corner  ``clk``     ``clk`` earliest to latest  ``ring_clk``     ``ring_clk`` earliest to
         mean (ps)   register (ps)               mean (ps)        latest register (ps)
 ======  ==========  ==========================  ===============  ==========================
-SS      332.7       290.8 to 373.1              104.0            95.0 to 116.4
-TT      255.4       225.3 to 288.0              78.9             72.8 to 86.3
-FF      211.6       187.7 to 239.1              64.8             60.4 to 69.5
+SS      334.8       288.0 to 377.4              104.0            95.0 to 116.6
+TT      257.5       223.9 to 292.1              79.0             72.8 to 86.5
+FF      213.7       187.2 to 243.2              64.8             60.4 to 69.6
 ======  ==========  ==========================  ===============  ==========================
 
 Sign-off times the pin through the SDC's ``BUFx4_ASAP7_75t_R`` driver, which adds that buffer's own
-delay. Its r21 mean arrivals of ``clk`` are 346.6 ps at SS, 264.7 ps at TT and 220.3 ps at FF.
+delay. Its r29 mean arrivals of ``clk`` are 344.7 ps at SS, 263.8 ps at TT and 218.3 ps at FF.
 
 Port budgets
 ============
@@ -208,11 +208,10 @@ wide from y = 2.151 to 273.249 um. The ``VSS`` straps start at x = 3.74, 19.94, 
 and the ``VDD`` straps 2 um to the east of each. Because the abstract obstructs M1 to M9 over the
 whole outline, the core's grid has to reach these straps from above, through V9.
 
-The r21 sign-off found a static drop of 0.765% on ``VDD`` and 0.776% on ``VSS`` with ideal supplies
-on the four pins of each net, on the workload case at TT (32.8 mW in all, 17.9 mW of it in the
-four SRAMs as sign-off counts them). The specification's limit of 3% per rail covers the slice and
-the core together, since their drops add, so the core's grid has about 2.2% left between its bumps
-and these pins.
+The r29 sign-off found a static drop of 1.00% on ``VDD`` and 0.77% on ``VSS`` with ideal supplies
+on the four pins of each net, on the workload case at TT (34.7 mW in all). The specification's
+limit of 3% per rail covers the slice and the core together, since their drops add, so the core's
+grid has about 2% left between its bumps and these pins.
 
 SRAM timing
 ===========
@@ -223,21 +222,20 @@ specification derives in its section Sizes and margins. Every figure in this sec
 view and is an estimate.
 
 The table gives the SRAM's derates in the SDC and what the views sessions of ``make handoff``
-measured on the r27 database. The slacks are the worst of the read path from the SRAMs to the load
+measured on the r29 database. The slacks are the worst of the read path from the SRAMs to the load
 chain and of setup and hold at the SRAM inputs.
 
 ======  =====  =====  ===============  ==========  ============  ============
 Corner  Late   Early  Clock to         Read path   Input setup   Input hold
                       ``rd_out`` (ps)  slack (ps)  slack (ps)    slack (ps)
 ======  =====  =====  ===============  ==========  ============  ============
-SS      1.45   0.90   316.1            +444.1      +466.4        +67.8
-TT      1.10   0.90   239.8            +618.7      +650.6        +33.4
-FF      1.10   0.70   239.8            +677.7      +754.6        +9.1
+SS      1.45   0.90   316.1            +451.5      +470.0        +99.1
+TT      1.10   0.90   239.8            +624.4      +649.9        +49.6
+FF      1.10   0.70   239.8            +681.8      +757.5        +19.2
 ======  =====  =====  ===============  ==========  ============  ============
 
-The SRAM paths stay inside the slice. The least hold slack at FF is at an address input, fed from
-the access row registers, after the hold buffers of the ECO (r21 missed by 19.6 ps at the write data
-inputs).
+The SRAM paths stay inside the slice. The least hold slack at FF is at a write data input, after
+the hold buffers of global route and the ECO (r21 missed by 19.6 ps at the write data inputs).
 
 Reference model
 ===============
@@ -284,24 +282,14 @@ generator again and found the committed cases unchanged.
 Open items
 ==========
 
-The list of misses is that of the latest sign-off run (r21, on the routed database without the
-ECO), as kept in ``signoff/pending``.
+Every sign-off check of run r29 passes on the design itself. Two items stay open for the core.
 
 =============================  ===================================================================
-Check                          Figure on r21
+Item                           Figure on r29
 =============================  ===================================================================
-Setup in ``func`` at SS        -48.2 ps at 52 of 10,295 endpoints, worst from ``rst_n`` to
-                               ``lsu.access_enable[1]``
-Hold                           -88.8 ps at SS, -77.9 ps at TT and -74.3 ps at FF, at up to 717
-                               endpoints. The clock tree's balancing buffers clock some capture
-                               registers about 100 ps after their launch registers.
-Slew                           478 pins over the kit's 0.32 ns at SS and 5 at TT
-Clock skew at port registers   59.7 ps at SS against the 58.1 ps allowed, at 34 of 716 port
-                               registers, not yet diagnosed
+``clk`` spread at SS           91.3 ps (297.0 to 388.3 ps) against the specification's 60 ps, as
+                               measured by ``scripts/measure_targets``. Port skew passes
+                               (34.5 ps against 58.1 ps), so the port budgets hold.
+SRAM timing                    Every SRAM figure above rests on the typical-only view and is an
+                               estimate.
 =============================  ===================================================================
-
-The setup miss starts at the ``rst_n`` port. Its capture register (``lsu.access_enable[1]``) is
-clocked 60 ps before the mean arrival at SS, about as early as the worst register of the port skew
-item, while the port budgets assume registers near the mean. The hold and slew misses are inside
-the slice. The ECO stage repairs setup, hold and slew on the routed database but is not yet
-in the chain, so the views here come from the routed database without it.

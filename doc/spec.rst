@@ -422,7 +422,7 @@ Bypass path group
 =================
 
 Path group ``bypass`` holds every path of the loop that sets the frequency, from a result chain or
-P1 register to an operand register. In the netlists of runs r21 and r27 it has 768 startpoints and
+P1 register to an operand register. In the netlists of runs r21, r27 and r29 it has 768 startpoints and
 448 endpoints, 32 bits of each register below in each of the two lanes.
 
 =============  ===================================================  ========  ==========
@@ -439,7 +439,7 @@ Bit i of an operand register is reached from bit i of all 12 sources of its own 
 other source bit, so the group holds 5,376 register pairs for setup and the same 5,376 for hold.
 The permute send register behind the shared operand register is loaded one cycle later from that
 register alone, so it is not a bypass endpoint. The group also holds the scan-in pin of an operand
-register whose scan predecessor is a chain or P1 register (42 pins in run r21, 62 in r27). The chains are
+register whose scan predecessor is a chain or P1 register (42 pins in run r21, 62 in r27 and r29). The chains are
 stitched by placement, so that number changes from run to run.
 
 No timing exception touches the group. The SDC has exceptions only between ``clk`` and ``ring_clk``
@@ -449,15 +449,14 @@ bypass path is checked against the next ``clk`` edge for setup and the same edge
 ``scripts/bypass_group`` loads a placed or routed database with the SDC in ``func`` and checks this.
 It finds the sources of each operand register in its fan-in, which must hold only chain, P1,
 register-file and select registers. It then requires every chain and P1 source to reach its operand
-registers inside the group for setup and for hold, as a single-cycle check. On runs r21 and r27 it
-passes.
+registers inside the group for setup and for hold, as a single-cycle check. On runs r21, r27 and
+r29 it passes.
 It fails when the P1 pattern is taken out of the group (704 startpoints) or when one operand
 register gets a multicycle path.
 
-The worst setup slack of the group at SS is +540.3 ps on the final database of run r27 (after its
+The worst setup slack of the group at SS is +536.1 ps on the final database of run r29 (after its
 ECO, extracted), from bit 22 of convert C4 to bit 22 of FMA c in lane 0, as shown in the report
-excerpt of run r27 in ``runs/``. On run r21 it was +384.6 ps. The database is not signed off yet
-(see the README).
+excerpt of run r29 in ``runs/``. On runs r21 and r27 it was +384.6 and +540.3 ps.
 
 Size
 ====

@@ -27,3 +27,4 @@ r25,ae540ba and 0e62c94,global route without iterations (seed variants; r21 sett
 r26,ae540ba,global route without iterations (lane fences; synthesis buffers removed),+22.0 placed (V1); -15.8 at global route before repair,0.0 placed,+9.8 (FF) after the tree (V1),84 before iterations (V1; 24335 in r23; C2 0 after 13 iterations),not run,44350 placed (V1),6783.2 placed (V1),r26_synthesis_buffers.rst
 r27,ae540ba,make signoff from a clean clone (stages to the route at f2c1fab; ECO and after at f8105f2),+5.5 (sign-off),0.0,-0.9 (FF; 1 endpoint),0 (no extra iterations),0,48175 final,7396.5 final,r27_closing_run.rst
 r28,ae540ba,make signoff from a clean clone at 3c1c95c (two-round ECO),+20.5 (sign-off),0.0,+16.6 (FF),0 (no extra iterations),0,50064 final,7535.7 final,r28_eco_rounds.rst
+r29,ae540ba,make signoff from a clean clone at 359be21 (every stage),+17.0 (sign-off),0.0,+16.0 (FF),0 (no extra iterations),0,50131 final,7535.0 final,r29_closing_run.rst
