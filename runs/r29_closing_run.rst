@@ -76,8 +76,12 @@ After the run
 -------------
 
 The views of r29 were committed, the two pending rows removed, and ``signoff run --record`` on r29's
-build wrote r29's figures to ``runs/signoff.csv`` (its verdict is in the README). No flow input
-changed, so r29's database stands for the commit that records it.
+build wrote r29's figures to ``runs/signoff.csv`` and ended ``SIGNOFF PASS veu_slice: 30 passed``.
+These changes touch no flow input, so at the commit that holds them (702da11) ``make signoff`` in
+r29's folder rebuilt no stage. It ended ``SIGNOFF PASS veu_slice: 30 passed``, with scan shift,
+unknowns after reset and the bypass group passing and ``measure_targets`` failing on the clk spread
+alone, and ``signoff run --release`` at the same commit ended ``SIGNOFF PASS veu_slice: 31 passed``
+(``runs/r29_release.txt``). A ``make signoff`` from a clean checkout of that commit has not been run.
 
 ==========================  ==========================  ==========================
 Figure                      r28 (sign-off)              r29 (sign-off)

@@ -18,11 +18,13 @@ lanes' execution logic in the middle and the four SRAMs at the bottom against th
 The routed slice of run r29 (RTL commit ae540ba, flow commit 359be21) with its signal wires, after
 the ECO's second reroute, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
-**Status: signed off by `signoff`, with one target of the specification missed.** After run r29 its
-views and figures were committed and the pending rows that nothing failed under were removed, and
-`signoff run --record` on r29's database then ended `SIGNOFF PASS veu_slice: 30 passed`. The `clk`
-spread (91.3 ps at SS against 60 ps), which our own `scripts/measure_targets` measures, is missed
-and listed in `signoff/pending`.
+**Status: signed off by `signoff`, with one target of the specification missed.** Run r29 built
+every stage in an empty folder at commit 359be21. Its views and figures were then committed (commit
+702da11, which changes no flow input), and at that commit `make signoff` in r29's folder redid no
+stage and ended `SIGNOFF PASS veu_slice: 30 passed`, and `signoff run --release` ended `SIGNOFF PASS
+veu_slice: 31 passed`. Our own checks in that `make signoff` passed (scan shift, unknowns after
+reset, bypass group) except `scripts/measure_targets`, which finds the `clk` spread at 91.3 ps at SS
+against the specification's 60 ps. That miss is listed in `signoff/pending`.
 
 - Run r29 built every stage from synthesis to the sign-off in an empty folder at commit 359be21
   (`runs/r29_closing_run.rst`). Every sign-off check passed on the design itself: setup +17.0 ps at
@@ -92,8 +94,11 @@ that does not hold. Both run in `make test`.
   driver count. The best reached 71.6 ps there. What is left comes from the tap drivers: the trunk
   end by the register files feeds six of them across its band and a sparse band's end two, and their
   outputs differ by about 24 ps. The row stays in `signoff/pending` under `measure_targets`.
-- Run r29 built every stage at commit 359be21. The commits after it change no flow input, so its
-  database stands for them. A second `make signoff` from an empty folder has not been run since.
+- Run r29 built every stage at commit 359be21, and the commits after it change no flow input, so
+  its database stands for them. A `make signoff` from a clean checkout at the release commit, which
+  would rebuild every stage in an empty folder once more, has not been run. The flow has repeated
+  itself exactly at a fixed thread count so far (r28 rebuilt r27's stages to the route cell for
+  cell), but that is not a substitute for the run.
 - Mutants of a second draw (`signoff run --seed 2`): survivor 25 holds the output of the core-side
   `ring_reset_sync` at 1, so the core keeps its status request up through a ring reset. It is
   visible at the ports. `formal/ring_survivors.sby` proves that it differs from the RTL only in bits
@@ -119,6 +124,27 @@ result), and a reset pipeline whose execution band leaves a one-cycle reset a cy
 proves that no flag survives a core reset, and sign-off's faults check replays it as
 `tests/faults/reset_execute_early.patch`).
 
+## Release notes
+
+### 1.0 (candidate), commit 702da11
+
+The figures are those of run r29 (RTL commit ae540ba, flow commit 359be21), whose final database,
+GDS and views `make handoff` writes. The candidate becomes 1.0 once a `make signoff` from a clean
+checkout of the release commit has passed.
+
+- Sign-off: `signoff run --release` ended `SIGNOFF PASS veu_slice: 31 passed` on r29's database.
+  Setup +17.0 ps at SS, hold +16.0 ps at FF, no slew or capacitance miss, DRC and LVS clean,
+  IR drop 1.00% on VDD and 0.77% on VSS, 34.7 mW at TT on the workload case.
+- Hand-off: LEF abstract and Liberty at SS, TT and FF in `views/` (equal to the built ones under
+  sign-off's rebuilt check), and GDS, netlist, SPEF per corner and the integrator's SDC from
+  `make handoff`. `doc/integration.rst` gives placement, ring order, clock insertion, port budgets,
+  reset, DMA, interrupts, supplies, SRAM timing and the reference model.
+- The two results: the bypass group at SS is +536.1 ps with 768 startpoints and 448 endpoints and
+  no exception (`runs/r29_bypass_ss.txt`, specification section Bypass path group), and the dense
+  FMA interrupt schedule compares all 16 registers and the flags on RTL and both netlists
+  (specification section Verification).
+- Missed: the `clk` spread, 91.3 ps at SS against 60 ps. Open: the items above.
+
 ## Tools
 
 The project needs the `signoff` command (the sign-off of record; only `SIGNOFF PASS` signs the
@@ -139,6 +165,7 @@ design off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
     make update-views   # copy the hand-off LEF and Liberty into views/
     make abutment    # two abstracts side by side, and its negative run
     make signoff     # everything above from a clean checkout, signoff, and our own checks
+    signoff run signoff/veu_slice.toml --release   # the release bars on the built database
     make scan-sim xprop targets bypass-group   # our own checks one by one
     make cases       # regenerate tests/cases from the reference model
 
