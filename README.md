@@ -18,13 +18,14 @@ lanes' execution logic in the middle and the four SRAMs at the bottom against th
 The routed slice of run r29 (RTL commit ae540ba, flow commit 359be21) with its signal wires, after
 the ECO's second reroute, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
-**Status: signed off by `signoff`, with one target of the specification missed.** Run r29 built
-every stage in an empty folder at commit 359be21. Its views and figures were then committed (commit
+**Status: `signoff` passes, but the design is not signed off, because one of our own target checks
+fails.** Run r29 built every stage in an empty folder at commit 359be21. Its views and figures were then committed (commit
 702da11, which changes no flow input), and at that commit `make signoff` in r29's folder redid no
 stage and ended `SIGNOFF PASS veu_slice: 30 passed`, and `signoff run --release` ended `SIGNOFF PASS
 veu_slice: 31 passed`. Our own checks in that `make signoff` passed (scan shift, unknowns after
 reset, bypass group) except `scripts/measure_targets`, which finds the `clk` spread at 91.3 ps at SS
-against the specification's 60 ps. That miss is listed in `signoff/pending`.
+against the specification's 60 ps. Sign-off needs both, so that miss, listed in `signoff/pending`
+after three tree structures that missed it, keeps the design from being signed off.
 
 - Run r29 built every stage from synthesis to the sign-off in an empty folder at commit 359be21
   (`runs/r29_closing_run.rst`). Every sign-off check passed on the design itself: setup +17.0 ps at
@@ -129,8 +130,8 @@ proves that no flag survives a core reset, and sign-off's faults check replays i
 ### 1.0 (candidate), commit 702da11
 
 The figures are those of run r29 (RTL commit ae540ba, flow commit 359be21), whose final database,
-GDS and views `make handoff` writes. The candidate becomes 1.0 once a `make signoff` from a clean
-checkout of the release commit has passed.
+GDS and views `make handoff` writes. It is a candidate because a `make signoff` from a clean
+checkout of the release commit has not yet passed, and because the `clk` spread is missed.
 
 - Sign-off: `signoff run --release` ended `SIGNOFF PASS veu_slice: 31 passed` on r29's database.
   Setup +17.0 ps at SS, hold +16.0 ps at FF, no slew or capacitance miss, DRC and LVS clean,
