@@ -28,3 +28,4 @@ r26,ae540ba,global route without iterations (lane fences; synthesis buffers remo
 r27,ae540ba,make signoff from a clean clone (stages to the route at f2c1fab; ECO and after at f8105f2),+5.5 (sign-off),0.0,-0.9 (FF; 1 endpoint),0 (no extra iterations),0,48175 final,7396.5 final,r27_closing_run.rst
 r28,ae540ba,make signoff from a clean clone at 3c1c95c (two-round ECO),+20.5 (sign-off),0.0,+16.6 (FF),0 (no extra iterations),0,50064 final,7535.7 final,r28_eco_rounds.rst
 r29,ae540ba,make signoff from a clean clone at 359be21 (every stage),+17.0 (sign-off),0.0,+16.0 (FF),0 (no extra iterations),0,50131 final,7535.0 final,r29_closing_run.rst
+r30,ae540ba,make signoff from a clean clone at 1b49ee6 (every stage; repeats r29),+17.0 (sign-off),0.0,+16.0 (FF),0 (no extra iterations),0,50131 final,7535.0 final,r30_clean_rebuild.rst

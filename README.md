@@ -19,13 +19,13 @@ The routed slice of run r29 (RTL commit ae540ba, flow commit 359be21) with its s
 the ECO's second reroute, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
 
 **Status: `signoff` passes, but the design is not signed off, because one of our own target checks
-fails.** Run r29 built every stage in an empty folder at commit 359be21. Its views and figures were then committed (commit
-702da11, which changes no flow input), and at that commit `make signoff` in r29's folder redid no
-stage and ended `SIGNOFF PASS veu_slice: 30 passed`, and `signoff run --release` ended `SIGNOFF PASS
-veu_slice: 31 passed`. Our own checks in that `make signoff` passed (scan shift, unknowns after
-reset, bypass group) except `scripts/measure_targets`, which finds the `clk` spread at 91.3 ps at SS
-against the specification's 60 ps. Sign-off needs both, so that miss, listed in `signoff/pending`
-after three tree structures that missed it, keeps the design from being signed off.
+fails.** Run r30, a `make signoff` from a clean checkout of commit 1b49ee6, rebuilt every stage in an
+empty folder, repeated run r29's figures exactly and ended `SIGNOFF PASS veu_slice: 30 passed`. `signoff run --release`
+on r29's database ended `SIGNOFF PASS veu_slice: 31 passed` at commit 702da11, which differs from
+1b49ee6 only in the README and in records. Our own checks passed (scan shift, unknowns after reset,
+bypass group) except `scripts/measure_targets`, which finds the `clk` spread at 91.3 ps at SS against
+the specification's 60 ps. Sign-off needs both, so that miss, listed in `signoff/pending` after three
+tree structures that missed it, keeps the design from being signed off.
 
 - Run r29 built every stage from synthesis to the sign-off in an empty folder at commit 359be21
   (`runs/r29_closing_run.rst`). Every sign-off check passed on the design itself: setup +17.0 ps at
@@ -95,11 +95,6 @@ that does not hold. Both run in `make test`.
   driver count. The best reached 71.6 ps there. What is left comes from the tap drivers: the trunk
   end by the register files feeds six of them across its band and a sparse band's end two, and their
   outputs differ by about 24 ps. The row stays in `signoff/pending` under `measure_targets`.
-- Run r29 built every stage at commit 359be21, and the commits after it change no flow input, so
-  its database stands for them. A `make signoff` from a clean checkout at the release commit, which
-  would rebuild every stage in an empty folder once more, has not been run. The flow has repeated
-  itself exactly at a fixed thread count so far (r28 rebuilt r27's stages to the route cell for
-  cell), but that is not a substitute for the run.
 - Mutants of a second draw (`signoff run --seed 2`): survivor 25 holds the output of the core-side
   `ring_reset_sync` at 1, so the core keeps its status request up through a ring reset. It is
   visible at the ports. `formal/ring_survivors.sby` proves that it differs from the RTL only in bits
@@ -127,11 +122,11 @@ proves that no flag survives a core reset, and sign-off's faults check replays i
 
 ## Release notes
 
-### 1.0 (candidate), commit 702da11
+### 1.0, commit 1b49ee6
 
-The figures are those of run r29 (RTL commit ae540ba, flow commit 359be21), whose final database,
-GDS and views `make handoff` writes. It is a candidate because a `make signoff` from a clean
-checkout of the release commit has not yet passed, and because the `clk` spread is missed.
+The figures are those of runs r29 and r30 (RTL commit ae540ba), which are the same. r30 rebuilt
+every stage from a clean checkout of 1b49ee6 and its `make signoff` ended with `signoff` passing.
+The design is not signed off, because the `clk` spread is missed.
 
 - Sign-off: `signoff run --release` ended `SIGNOFF PASS veu_slice: 31 passed` on r29's database.
   Setup +17.0 ps at SS, hold +16.0 ps at FF, no slew or capacitance miss, DRC and LVS clean,
