@@ -84,10 +84,53 @@ proc write_routed {label} {
   lappend summary [slack_summary $label]
 }
 
+# The output term of a net, or NULL
+proc net_output_term {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return NULL
+}
+
+# Larger sizes of a clock tree cell, in its own function and threshold
+# voltage, smallest first (the sizes that clock_balance.tcl chooses from)
+proc clock_cell_larger_sizes {master} {
+  if {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+    set sizes {2 3 4f 6f 8 12f 16f 24}
+    set pattern BUFx%s_ASAP7_75t_%s
+  } elseif {[regexp {^ICGx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+    set sizes {1 2 3 4 5}
+    set pattern ICGx%s_ASAP7_75t_%s
+  } else {
+    return {}
+  }
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0} { return {} }
+  set larger {}
+  foreach size [lrange $sizes [expr {$index + 1}] end] {
+    lappend larger [format $pattern $size $flavour]
+  }
+  return $larger
+}
+
+# The worst slew at SS over the pins a clock cell drives and its own input
+proc clock_cell_worst_slew {inst} {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set worst 0.0
+  foreach term [concat [[$output getNet] getITerms] [list $input]] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 set rounds $eco_rounds
 set clock_slew_limit 70.0
 set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set clock_buffers 0
+set clock_resizes 0
 set slew_limit 320.0
 set split_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set split_buffers 0
@@ -113,36 +156,69 @@ for {set round 1} {$round <= $rounds && ![met]} {incr round} {
   # A register placed far from the rest of its leaf cluster sees the whole
   # leaf wire at its clock pin: issue.ex_fma_op[2] had 90 ps of slew at SS
   # after the tree and 75.8 ps at TT on the r15 route, against sign-off's
-  # 60 ps at TT. A clock buffer halfway between the leaf's driver and such a
-  # pin splits the wire. 70 ps at SS stands for 60 ps at TT, from the ratio
-  # of the two corners' slews on the clock pins of r15.
+  # 60 ps at TT. 70 ps at SS stands for 60 ps at TT, from the ratio of the
+  # two corners' slews on the clock pins of r15.
+  # The leaf's driver is sized up first, in its own threshold voltage, to
+  # the smallest size that brings every pin it drives within the limit: a
+  # clock buffer put in front of one register delayed it by 26 ps and made
+  # it the latest clk register of run r32 (391.1 ps, against 365.3 ps for
+  # the next), which took the clk spread from 43.7 to 69.6 ps. On r32's
+  # routed database, BUFx3 in place of that leaf's BUFx2 took the pin from
+  # 68.1 to 48.2 ps and its arrival from 379.1 to 370.5 ps. A sized cell
+  # keeps its nets' extracted parasitics, and legalization below moves it
+  # as a resized cell. Only where the largest size still leaves a pin slow
+  # does a clock buffer halfway between the driver and the pin split the
+  # wire.
+  set slow_clock_pins [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $clock_slew_limit} continue
     set sink [sta::sta_to_db_pin $pin]
-    set driver NULL
-    foreach term [[$sink getNet] getITerms] {
-      if {[$term isOutputSignal]} { set driver $term }
-    }
+    set driver [net_output_term [$sink getNet]]
     if {$driver eq "NULL"} continue
-    lassign [$sink getAvgXY] ok sink_x sink_y
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
-    set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
-    incr clock_buffers
-    set buffer [odb::dbInst_create $block $clock_buffer_master eco_clkbuf_$clock_buffers]
-    set leaf [$sink getNet]
-    set branch [odb::dbNet_create $block eco_clknet_$clock_buffers]
-    $branch setSigType CLOCK
-    $sink disconnect
-    $sink connect $branch
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: %s at %.1f ps; clock buffer eco_clkbuf_%d at (%.2f, %.2f)" \
-      [get_full_name $pin] $slew $clock_buffers $x $y]
+    dict lappend slow_clock_pins [[$driver getInst] getName] [list $pin $slew]
+  }
+  dict for {name pins} $slow_clock_pins {
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set sized 0
+    foreach candidate [clock_cell_larger_sizes $original] {
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set worst [clock_cell_worst_slew $inst]
+      if {$worst <= $clock_slew_limit} {
+        set sized 1
+        break
+      }
+    }
+    if {$sized} {
+      incr clock_resizes
+      puts [format "eco: %d clock pins of %s over %.1f ps; %s sized from %s to %s, worst slew %.1f ps" \
+        [llength $pins] $name $clock_slew_limit $name $original $candidate $worst]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    foreach item $pins {
+      lassign $item pin slew
+      set sink [sta::sta_to_db_pin $pin]
+      set driver [net_output_term [$sink getNet]]
+      lassign [$sink getAvgXY] ok sink_x sink_y
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
+      set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
+      incr clock_buffers
+      set buffer [odb::dbInst_create $block $clock_buffer_master eco_clkbuf_$clock_buffers]
+      set leaf [$sink getNet]
+      set branch [odb::dbNet_create $block eco_clknet_$clock_buffers]
+      $branch setSigType CLOCK
+      $sink disconnect
+      $sink connect $branch
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "eco: %s at %.1f ps; clock buffer eco_clkbuf_%d at (%.2f, %.2f)" \
+        [get_full_name $pin] $slew $clock_buffers $x $y]
+    }
   }
 
   # The buffers are made in the database, inside the incremental global
@@ -286,7 +362,7 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_
 
 set report [open $build_dir/reports/8_eco_summary.txt w]
 puts $report [join $summary \n]
-puts $report "rounds $round_count, nets rerouted $touched_total, instances added $changed (fillers included), clock buffers $clock_buffers, split buffers $split_buffers, detailed route violations $markers"
+puts $report "rounds $round_count, nets rerouted $touched_total, instances added $changed (fillers included), clock drivers sized $clock_resizes, clock buffers $clock_buffers, split buffers $split_buffers, detailed route violations $markers"
 set bypass [find_timing_paths -path_group bypass -scenes slow -sort_by_slack -group_path_count 1]
 puts $report [format "bypass group at slow: worst slack %.1f ps" [get_property [lindex $bypass 0] slack]]
 puts $report "runtime [expr {[clock seconds] - $start}] s"
