@@ -61,8 +61,11 @@ ECO and sign-off
    rounds 2, nets rerouted 1513, clock buffers 1, split buffers 0, detailed route violations 0
 
 The ECO took about 3 hours on this machine (r29: 67 minutes). Both reroutes ended with 0
-violations. Round 1 put one clock buffer (``eco_clkbuf_1``, BUFx12f) halfway on the leaf of
-``lane[1].results.position[4].chain_data_q[17]``, whose clock pin was at 70.1 ps of slew.
+violations. Round 2 put one clock buffer (``eco_clkbuf_1``, BUFx12f) halfway on the leaf of
+``lane[1].results.position[4].chain_data_q[17]``, whose clock pin was at 70.1 ps of slew on the
+extraction of round 1's reroute (68.1 ps on the route stage's own extraction). The ECO log prints
+that line after round 1's extraction and before round 2's repairs; an earlier version of this record
+named round 1.
 
 ``signoff`` ended ``SIGNOFF FAIL veu_slice (not signed off): 29 passed; failed: rebuilt``
 (``runs/r32_signoff.txt``): the committed views were r29's, as expected for the first run of a new

@@ -99,7 +99,7 @@ that does not hold. Both run in `make test`.
   60 ps (r29 91.3 ps). Three tree structures (r27's record) and the balancing of r31 and r32 were
   tried. r32's tree read 31.5 ps and its route 43.7 ps, so the ECO made the miss: its latest
   register moved by 26.6 ps. It is `lane[1].results.position[4].chain_data_q[17]` (391.1 ps; the
-  next is at 365.3 ps), the one register behind the clock buffer that the ECO's first round put on
+  next is at 365.3 ps), the one register behind the clock buffer that the ECO's second round put on
   its leaf for 70.1 ps of clock slew. The ECO's clock-slew split has to keep the register's arrival. The row stays in `signoff/pending` under
   `measure_targets`, and `make signoff` at the commit with r32's views has not been run.
 - Mutants of a second draw (`signoff run --seed 2`): survivor 25 holds the output of the core-side
