@@ -111,7 +111,7 @@ clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
 
 # Own checks beside sign-off: scan shift, unknowns after reset, targets, bypass group
-.PHONY: scan-sim xprop targets bypass-group
+.PHONY: scan-sim xprop targets bypass-group formal-capture
 scan-sim:
 	scripts/scan_shift $(BUILD)/flow/5_place.odb
 
@@ -123,3 +123,9 @@ targets:
 
 bypass-group:
 	scripts/bypass_group
+
+# The CAPTURE rule after a ring reset, on the RTL and on the held ring_reset_sync. Its proofs
+# take minutes each, so it stays out of make formal.
+formal-capture:
+	mkdir -p $(BUILD)
+	sby -f -j 1 --prefix $(BUILD)/ring_capture_rule formal/ring_capture_rule.sby >$(BUILD)/ring_capture_rule.log

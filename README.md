@@ -105,10 +105,20 @@ that does not hold. Both run in `make test`.
 - Mutants of a second draw (`signoff run --seed 2`): survivor 25 holds the output of the core-side
   `ring_reset_sync` at 1, so the core keeps its status request up through a ring reset. It is
   visible at the ports. `formal/ring_survivors.sby` proves that it differs from the RTL only in bits
-  [20:16] and [7:0] of a CAPTURE answer, and in its counterexample the answer falls in the cycles
-  after a ring reset where the interface specification (section Reset) allows zeros or status that
-  has arrived. Whether every such answer also meets the 12-ring-cycle rule of the Ring section is
-  not proven: a PDR run of that rule was stopped after 28 minutes without a result.
+  [20:16] and [7:0] of a CAPTURE answer. `formal/ring_capture_rule.sby` (`make formal-capture`,
+  not part of `make formal` since it takes about 41 minutes at -j 1) checks those answers against
+  the rule of the interface specification, section Reset: a CAPTURE in the first ring cycle after a
+  ring reset returns 0, and from the 12th ring cycle on, a status bit that held its value in the
+  core for the last 12 ring cycles comes back with that value. PDR proves the rule on the RTL and on
+  the mutant for flag bit 0 and scale bit 0, with at least eight `clk` edges in every ring period as
+  the specification's clocks give. The mutant with the rule checked from the 9th ring cycle fails:
+  the core sampled its status word and raised the request while the ring side was in reset, a flag
+  changed after that, and the ring side takes the old word in ring cycle 3 and answers it up to ring
+  cycle 9. Checked from the 10th ring cycle, flag bit 0 passes. So the mutant meets the rule with
+  two ring cycles to spare, and no check of the specification's rule can catch it. Not covered: the
+  other eleven status bits by runs of their own (each takes the same path as the two that were run),
+  the answers between the first and the 12th ring cycle, and synchronizers that take an extra cycle
+  to settle, which the model does not have.
 - The ring-side status gate forced open (survivor 15 of that draw) answers a CAPTURE with the status
   register's power-up contents before the core has sent a status word. The bench's CAPTUREs in the
   first three ring cycles catch it only from non-zero start values: sign-off's bench check runs
@@ -184,7 +194,7 @@ flow through placement, the floorplan check, the bypass group check and `signoff
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `flow/` | SDC, ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | checks of our own that `signoff` does not make |
-| `formal/` | proofs behind the coverage exclusion, the flag reset rule and the ring survivors |
+| `formal/` | proofs behind the coverage exclusion, the flag reset rule, the ring survivors and the CAPTURE rule after a ring reset |
 | `signoff/` | sign-off configuration and the locked limits |
 | `views/` | abstract and Liberty at SS, TT and FF, written by `make handoff` and copied by `make update-views` |
 | `doc/` | specification, interface, integration notes and design review |
