@@ -8,7 +8,7 @@ abutted, to make its 512-bit vectors. Dispatch reaches every slice from the top 
 and the permute unit from the bottom edge. The only signals that pass between slices are those of
 the configuration ring.
 
-Every figure below comes from the final database of run r29 (after its ECO) unless it names another
+Every figure below comes from the final database of run r33 (after its ECO) unless it names another
 source, and the open items at the end are those that stand after that run's sign-off.
 ``make handoff`` writes the views and the clock and SRAM figures again from whatever final database
 is in place, so the final database will renew them.
@@ -19,7 +19,7 @@ Hand-off views
 ``make handoff`` writes every view from ``build/flow/final.odb``. The Liberty views are written in
 one OpenROAD session a corner, with only that corner's libraries loaded, the routed parasitics read
 for that corner, and the SDC read without its ``set_driving_cell`` line. A driving cell on the clock
-port would otherwise add its own delay to every arc (23.3 ps at SS here), which would hide that much
+port would otherwise add its own delay to every arc (23.3 ps at SS on run r29), which would hide that much
 hold at the core. The abstract and the three Liberty views are also kept in ``views/``, and
 sign-off's rebuilt check holds those copies equal to the ones just built.
 
@@ -78,10 +78,10 @@ ring cycles from slice 0's inputs to slice 7's outputs. A CAPTURE or UPDATE carr
 in ``data[31:24]`` that every slice decrements, so slice k is reached with count k.
 
 The ring paths between neighbours are timed by the core's STA with the Liberty views. With
-``ring_clk`` at both pins at the same time, the FF view of r29 leaves at least 113.8 ps of hold
+``ring_clk`` at both pins at the same time, the FF view of r33 leaves at least 114.7 ps of hold
 margin across the abutment. That is the smallest clock to ``ring_out_data`` at the view's smallest
-load over all its input slews (139.3 ps, bit 2), less the largest hold constraint of the same
-``ring_in_data`` bit (25.4 ps). The core's tree may therefore clock a slice's ring up to about that
+load over all its input slews (139.5 ps, bit 2), less the largest hold constraint of the same
+``ring_in_data`` bit (24.8 ps). The core's tree may therefore clock a slice's ring up to about that
 much later than its western neighbour's.
 
 Clocks and insertion delay
@@ -89,7 +89,7 @@ Clocks and insertion delay
 
 ``clk`` runs at 1162.5 ps and ``ring_clk`` at 10 ns, asynchronous to each other, both entering at
 the top edge. The table gives the delay from an ideal edge at each clock pin to the slice's
-registers, from the views sessions of ``make handoff`` on the r29 database
+registers, from the views sessions of ``make handoff`` on the r33 database
 (``build/flow/reports/9_views_CORNER.txt``). The mean is the arrival that the port budgets count
 from, and the earliest and latest registers are taken without the 5% derates. They equal the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` values of the rising edge in the Liberty
@@ -99,13 +99,14 @@ views.
 Corner  ``clk``     ``clk`` earliest to latest  ``ring_clk``     ``ring_clk`` earliest to
         mean (ps)   register (ps)               mean (ps)        latest register (ps)
 ======  ==========  ==========================  ===============  ==========================
-SS      334.8       288.0 to 377.4              104.0            95.0 to 116.6
-TT      257.5       223.9 to 292.1              79.0             72.8 to 86.5
-FF      213.7       187.2 to 243.2              64.8             60.4 to 69.6
+SS      332.2       312.4 to 355.4              103.6            94.8 to 115.8
+TT      253.5       237.0 to 274.1              78.6             72.6 to 85.8
+FF      208.7       193.3 to 228.8              64.5             60.2 to 69.0
 ======  ==========  ==========================  ===============  ==========================
 
 Sign-off times the pin through the SDC's ``BUFx4_ASAP7_75t_R`` driver, which adds that buffer's own
-delay. Its r29 mean arrivals of ``clk`` are 344.7 ps at SS, 263.8 ps at TT and 218.3 ps at FF.
+delay. On run r29 its mean arrivals of ``clk`` were 344.7 ps at SS, 263.8 ps at TT and 218.3 ps at
+FF, 5 to 10 ps over the views' means of that run.
 
 Port budgets
 ============
@@ -130,9 +131,9 @@ Ports                                    Edge         Clock         ``func``    
 =======================================  ===========  ============  ===================  ==========
 
 For example, at SS the core may take 640 ps from the edge at its launching register to a valid
-``bnd_fma_valid`` at the slice pin, if that register is clocked near the slice's mean of 323.3 ps.
+``bnd_fma_valid`` at the slice pin, if that register is clocked near the slice's mean of 332.2 ps.
 Seen from the ``clk`` pin instead, the input hold arcs of the views carry the slice's own insertion,
-so inputs on ``clk`` must stay stable 127 to 218 ps after the edge at the pin at SS and 127 to 185
+so inputs on ``clk`` must stay stable 145 to 224 ps after the edge at the pin at SS and 124 to 152
 ps at FF.
 
 Reset
@@ -208,8 +209,8 @@ wide from y = 2.151 to 273.249 um. The ``VSS`` straps start at x = 3.74, 19.94, 
 and the ``VDD`` straps 2 um to the east of each. Because the abstract obstructs M1 to M9 over the
 whole outline, the core's grid has to reach these straps from above, through V9.
 
-The r29 sign-off found a static drop of 1.00% on ``VDD`` and 0.77% on ``VSS`` with ideal supplies
-on the four pins of each net, on the workload case at TT (34.7 mW in all). The specification's
+The r33 sign-off found a static drop of 0.73% on ``VDD`` and 0.78% on ``VSS`` with ideal supplies
+on the four pins of each net, on the workload case at TT (35.0 mW in all). The specification's
 limit of 3% per rail covers the slice and the core together, since their drops add, so the core's
 grid has about 2% left between its bumps and these pins.
 
@@ -222,16 +223,16 @@ specification derives in its section Sizes and margins. Every figure in this sec
 view and is an estimate.
 
 The table gives the SRAM's derates in the SDC and what the views sessions of ``make handoff``
-measured on the r29 database. The slacks are the worst of the read path from the SRAMs to the load
+measured on the r33 database. The slacks are the worst of the read path from the SRAMs to the load
 chain and of setup and hold at the SRAM inputs.
 
 ======  =====  =====  ===============  ==========  ============  ============
 Corner  Late   Early  Clock to         Read path   Input setup   Input hold
                       ``rd_out`` (ps)  slack (ps)  slack (ps)    slack (ps)
 ======  =====  =====  ===============  ==========  ============  ============
-SS      1.45   0.90   316.1            +451.5      +470.0        +99.1
-TT      1.10   0.90   239.8            +624.4      +649.9        +49.6
-FF      1.10   0.70   239.8            +681.8      +757.5        +19.2
+SS      1.45   0.90   316.1            +453.7      +433.0        +95.2
+TT      1.10   0.90   239.8            +624.3      +628.9        +47.7
+FF      1.10   0.70   239.8            +678.1      +744.4        +19.6
 ======  =====  =====  ===============  ==========  ============  ============
 
 The SRAM paths stay inside the slice. The least hold slack at FF is at a write data input, after
@@ -282,14 +283,13 @@ generator again and found the committed cases unchanged.
 Open items
 ==========
 
-Every sign-off check of run r29 passes on the design itself. Two items stay open for the core.
+Every sign-off check of run r33 passes, and the ``clk`` spread at SS is 44.9 ps (321.3 to 366.2 ps)
+against the specification's 60 ps, as measured by ``scripts/measure_targets``. One item stays open
+for the core.
 
 =============================  ===================================================================
-Item                           Figure on r29
+Item                           Figure on r33
 =============================  ===================================================================
-``clk`` spread at SS           91.3 ps (297.0 to 388.3 ps) against the specification's 60 ps, as
-                               measured by ``scripts/measure_targets``. Port skew passes
-                               (34.5 ps against 58.1 ps), so the port budgets hold.
 SRAM timing                    Every SRAM figure above rests on the typical-only view and is an
                                estimate.
 =============================  ===================================================================
