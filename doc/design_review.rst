@@ -6,8 +6,8 @@ Before design work the plan was checked against concrete cases worked step by st
 ordinary operation, limits, errors and mode changes, and the budgets across edges and corners. Each
 row below is a case that broke the plan as first written, with the fix now in the specification and
 the test or run that covers it. Rows A1 to A6 came up later, when the port behaviour was written out
-in full, row A7 in the first global route of the full slice, row A8 in the sign-off of run r21 and row
-A13 in the clock tree's spread after routing (runs r27 to r30).
+in full, row A7 in the first global route of the full slice, row A8 in the sign-off of run r21, row
+A13 in the clock tree's spread after routing (runs r27 to r30) and row A14 in the ECO's repair of clock slew (run r32).
 They were handled the same way.
 
 ===  ==========================================  ========  ================================  ======================
@@ -163,4 +163,11 @@ A13  With A9's tree the clk spread was 91.3 ps   high      After the tree is bui
      7.5 and 14.3 fF of wire.                              clock slew held to 60 ps at SS.
                                                            The upper tree is routed at
                                                            double spacing on M4 to M7.
+A14  On r32 the spread was 31.5 ps at the tree   high      The ECO sizes up the leaf's       measure_targets, which
+     and 43.7 ps routed, but 69.6 ps on the                driver to the smallest size of    read 69.6 ps on r32's
+     final database. The ECO had put a clock               its own function and threshold    final database and
+     buffer in front of one register whose                 voltage that brings every pin it  44.9 ps on r33's
+     clock pin read 70.1 ps of slew, and that              drives within the slew limit,
+     register became the latest by 26 ps.                  and splits a leaf only where the
+                                                           largest size fails.
 ===  ==========================================  ========  ================================  ======================
