@@ -124,8 +124,8 @@ targets:
 bypass-group:
 	scripts/bypass_group
 
-# The CAPTURE rule after a ring reset, on the RTL and on the held ring_reset_sync. Its proofs
-# take minutes each, so it stays out of make formal.
+# The CAPTURE rule after a ring reset, on the RTL and on the held ring_reset_sync, one task for
+# each status bit. Its 29 proofs take 4 to 10 minutes each, so it stays out of make formal.
 formal-capture:
 	mkdir -p $(BUILD)
-	sby -f -j 1 --prefix $(BUILD)/ring_capture_rule formal/ring_capture_rule.sby >$(BUILD)/ring_capture_rule.log
+	sby -f -j $(THREADS) --prefix $(BUILD)/ring_capture_rule formal/ring_capture_rule.sby >$(BUILD)/ring_capture_rule.log

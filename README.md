@@ -105,19 +105,19 @@ that does not hold. Both run in `make test`.
   `ring_reset_sync` at 1, so the core keeps its status request up through a ring reset. It is
   visible at the ports. `formal/ring_survivors.sby` proves that it differs from the RTL only in bits
   [20:16] and [7:0] of a CAPTURE answer. `formal/ring_capture_rule.sby` (`make formal-capture`,
-  not part of `make formal` since it takes about 41 minutes at -j 1) checks those answers against
-  the rule of the interface specification, section Reset: a CAPTURE in the first ring cycle after a
-  ring reset returns 0, and from the 12th ring cycle on, a status bit that held its value in the
-  core for the last 12 ring cycles comes back with that value. PDR proves the rule on the RTL and on
-  the mutant for flag bit 0 and scale bit 0, with at least eight `clk` edges in every ring period as
-  the specification's clocks give. The mutant with the rule checked from the 9th ring cycle fails:
-  the core sampled its status word and raised the request while the ring side was in reset, a flag
-  changed after that, and the ring side takes the old word in ring cycle 3 and answers it up to ring
-  cycle 9. Checked from the 10th ring cycle, flag bit 0 passes. So the mutant meets the rule with
-  two ring cycles to spare, and no check of the specification's rule can catch it. Not covered: the
-  other eleven status bits by runs of their own (each takes the same path as the two that were run),
-  the answers between the first and the 12th ring cycle, and synchronizers that take an extra cycle
-  to settle, which the model does not have.
+  not part of `make formal` since its 29 proofs take 4 to 10 minutes each) checks those answers
+  against the rule of the interface specification, section Reset: a CAPTURE in the first ring cycle
+  after a ring reset returns 0, and from the 12th ring cycle on, a status bit that held its value in
+  the core for the last 12 ring cycles comes back with that value. PDR proves the rule on the RTL
+  and on the mutant for each of the 13 status bits (the eight flag bits and the five scale bits, one
+  task a bit), with at least eight `clk` edges in every ring period as the specification's clocks
+  give. The mutant with the rule checked from the 9th ring cycle fails: the core sampled its status
+  word and raised the request while the ring side was in reset, a flag changed after that, and the
+  ring side takes the old word in ring cycle 3 and answers it up to ring cycle 9. Checked from the
+  10th ring cycle, flag bit 0 passes. So the mutant meets the rule with two ring cycles to spare,
+  and no check of the specification's rule can catch it. Not covered: the answers between the first
+  and the 12th ring cycle, and synchronizers that take an extra cycle to settle, which the model
+  does not have.
 - The ring-side status gate forced open (survivor 15 of that draw) answers a CAPTURE with the status
   register's power-up contents before the core has sent a status word. The bench's CAPTUREs in the
   first three ring cycles catch it only from non-zero start values: sign-off's bench check runs
