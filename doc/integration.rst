@@ -9,7 +9,9 @@ and the permute unit from the bottom edge. The only signals that pass between sl
 the configuration ring.
 
 Every figure below comes from the final database of run r33 (after its ECO) unless it names another
-source, and the open items at the end are those that stand after that run's sign-off.
+source, and the open items at the end are those that stand after that run's sign-off. Run r34
+rebuilt every stage from one clean checkout of commit b901a37 and gave the same final database
+figures, byte-identical views and a passing sign-off.
 ``make handoff`` writes the views and the clock and SRAM figures again from whatever final database
 is in place, so the final database will renew them.
 
@@ -283,7 +285,7 @@ generator again and found the committed cases unchanged.
 Open items
 ==========
 
-Every sign-off check of run r33 passes, and the ``clk`` spread at SS is 44.9 ps (321.3 to 366.2 ps)
+Every sign-off check of runs r33 and r34 passes, and the ``clk`` spread at SS is 44.9 ps (321.3 to 366.2 ps)
 against the specification's 60 ps, as measured by ``scripts/measure_targets``. One item stays open
 for the core.
 

@@ -32,3 +32,4 @@ r30,ae540ba,make signoff from a clean clone at 1b49ee6 (every stage; repeats r29
 r31,ae540ba,make signoff from a clean clone at 4db4dbd; stopped in the detailed route (286 violations after pass 5),-27.6 (global route),-461.9 (global route),+17.2 (FF; global route),0 (no extra iterations),286 (pass 5; stopped),50294 (tree),not read,r31_tree_balance.rst
 r32,ae540ba,make signoff from a clean clone at 6939173 (every stage; balanced tree),+1.6 (sign-off),0.0,+8.0 (FF),0 (no extra iterations),0,50160 final,7546.7 final,r32_closing_run.rst
 r33,ae540ba,make signoff from a clean clone at c3f27b2 (every stage; leaf driver sized for clock slew); sign-off at 582ba43 with its views,+16.7 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 final,7546.5 final,r33_closing_run.rst
+r34,ae540ba,make signoff from a clean clone at b901a37 (every stage; the committed views are r33's); its own signoff passes,+16.7 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 final,7546.5 final,r34_closing_run.rst

@@ -13,20 +13,21 @@ restore, and a configuration and status ring. The core clock is 860.16 MHz (seve
 The placed slice (run r09), 67.8 um by 271.1 um of core: the control band at the top, the two
 lanes' execution logic in the middle and the four SRAMs at the bottom against the long edges.
 
-<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of run r33 with its signal wires">
+<img src="doc/images/veu_slice_routed.png" width="120" alt="Routed slice of runs r33 and r34 with its signal wires">
 
 The routed slice of run r33 (RTL commit ae540ba, commit c3f27b2) with its signal wires, after
 the ECO's second reroute, drawn by `flow/image.py` from the final DEF that `make signoff` wrote.
+Run r34 (commit b901a37) drew the same picture, byte for byte.
 
-**Status: `signoff` passes and our own checks pass on run r33, but not yet from one clean run at one commit.** Run r33, a `make signoff THREADS=14` from a clean checkout of commit c3f27b2
-in an empty build folder (`runs/r33_closing_run.rst`), rebuilt every stage and passed all of our own
-checks: scan shift, unknowns after reset, the bypass group and `scripts/measure_targets`, which
-found the `clk` spread at 44.9 ps at SS on the final database against the specification's 60 ps.
-Its `signoff` passed 29 checks and failed only `rebuilt`, because the committed views were r32's.
-r33's views were committed at 582ba43, which differs from c3f27b2 in `views/`, records and a proof
-with its own make target (`make formal-capture`), none of which the flow reads, and
-`signoff run --record` at that commit on r33's build ended `SIGNOFF PASS veu_slice: 29 passed`
-(`runs/r33_signoff.txt`). A second clean `make signoff` at 582ba43 itself has not been run.
+**Status: signed off at commit b901a37 (run r34).** Run r34, a `make signoff THREADS=14` from a
+clean checkout of commit b901a37 in an empty build folder (`runs/r34_closing_run.rst`), rebuilt every
+stage from that one commit, and its `signoff` ended `SIGNOFF PASS veu_slice: 30 passed`
+(`runs/r34_signoff.txt`), `rebuilt` included: the abstract and the three Liberty views it wrote are
+byte for byte the ones committed in `views/`. Our own checks passed on its final database: scan
+shift, unknowns after reset, the bypass group and `scripts/measure_targets`, which found the `clk`
+spread at 44.9 ps at SS against the specification's 60 ps. Every stage gave run r33's figures line
+for line; r33 had been built at c3f27b2 and failed only `rebuilt`, since the views committed then
+were r32's, and r33's views were committed at 582ba43.
 
 - Run r33 differs from r32 in one step of the ECO. A clock pin over its slew limit is now fixed by
   sizing up its leaf's driver (here one `BUFx2` to `BUFx3`), where r32 put a clock buffer in front
@@ -67,27 +68,27 @@ netlist (46,737 cells, 5,994.6 um2) fills it to 48.37% at the start.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: +16.7 ps in func at SS, +226.6 ps at TT, +296.7 ps at FF, met in shift (+879.4 ps at SS) | run r33 |
-| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: +6.8 ps at FF, +17.8 ps at TT and +26.3 ps at SS, in func and shift | run r33 |
-| Bypass path group | no exception, meets the clock | +534.8 ps worst slack at SS on the final database; 768 startpoints and 448 endpoints, every bypass path single-cycle (`scripts/bypass_group`) | run r33 |
-| Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload`, run r33 |
-| Size | about 50,000 cells (estimate) | 46,737 synthesized cells (5,994.6 um2); 50,159 placed in the final database, 7,546.5 um2, plus 2,809 um2 SRAM | run r33 |
-| Outline | 4:1, 48% starting utilization; die at most 18,962 um2 | die 68.85 x 275.40 um (18,961 um2, sign-off goal passes), core 67.77 x 271.08 um, fixed at RTL freeze with 47.92% at start; the pipelined reset's netlist fills it to 48.37%, 56.82% at the end | runs r21 (freeze) and r33, `scripts/measure_targets` |
-| SLVT share | at most 35% of cells | 1.49% of the final cells (749 of 50,159) | run r33, `scripts/measure_targets` |
-| Clock tree | clk spread at most 60 ps at SS (specification) | 321.3 to 366.2 ps at SS on the final database's extracted parasitics (44.9 ps, passes); FF 197.6 to 233.8 ps (36.2 ps). r32: 69.6 ps; r29: 91.3 ps; r21's stock tree: 164.9 ps | run r33, `scripts/measure_targets` |
-| Routing | signals M1 to M7, power M8 and M9 | global route without overflow; detailed route 0 violations, and again after each ECO round; sign-off routing, DRC and LVS pass | run r33 |
-| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.73%, VSS 0.78%, ideal supplies on the four M9 pins; 35.0 mW total at TT on the workload case | run r33 |
-| Slew and capacitance | the kit's limits at every corner | sign-off: no pin over, worst slew 0.2612 ns at SS against 0.32 ns | run r33 |
-| Clock skew at port registers | sign-off's port budget | 10.6 ps at FF (10.0 at SS) against 58.1 ps on `clk`, 0 of 600 port registers over; `ring_clk` passes | run r33 |
-| Scan | full scan, clock gating throughout | 8 chains on clk (610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r33, `scripts/scan_shift` |
-| Unknowns after reset | no control output unknown | none after reset (Icarus, four-state, `XPROP PASS`) | run r33, `scripts/xprop_reset` |
-| Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 (100%) | run r33 |
-| Coverage | 90% of lines and branches | 624 of 624 lines, 210 of 210 branches (100%), one branch excluded with a proof | run r33 |
+| Core clock at SS with OCV | 1162.5 ps, setup WNS >= 0 | sign-off: +16.7 ps in func at SS, +226.6 ps at TT, +296.7 ps at FF, met in shift (+879.4 ps at SS) | run r34 |
+| Hold at FF | >= 0 with 8 ps uncertainty | sign-off: +6.8 ps at FF, +17.8 ps at TT and +26.3 ps at SS, in func and shift | run r34 |
+| Bypass path group | no exception, meets the clock | +534.8 ps worst slack at SS on the final database; 768 startpoints and 448 endpoints, every bypass path single-cycle (`scripts/bypass_group`) | run r34 |
+| Sustained slot rate | 1,000 per 1,000 cycles on each of FMA, add, convert, load, store | 1000 (`FIGURE slot_rate_permille`) | bench `+case=workload`, run r34 |
+| Size | about 50,000 cells (estimate) | 46,737 synthesized cells (5,994.6 um2); 50,159 placed in the final database, 7,546.5 um2, plus 2,809 um2 SRAM | run r34 |
+| Outline | 4:1, 48% starting utilization; die at most 18,962 um2 | die 68.85 x 275.40 um (18,961 um2, sign-off goal passes), core 67.77 x 271.08 um, fixed at RTL freeze with 47.92% at start; the pipelined reset's netlist fills it to 48.37%, 56.82% at the end | runs r21 (freeze) and r34, `scripts/measure_targets` |
+| SLVT share | at most 35% of cells | 1.49% of the final cells (749 of 50,159) | run r34, `scripts/measure_targets` |
+| Clock tree | clk spread at most 60 ps at SS (specification) | 321.3 to 366.2 ps at SS on the final database's extracted parasitics (44.9 ps, passes); FF 197.6 to 233.8 ps (36.2 ps). r32: 69.6 ps; r29: 91.3 ps; r21's stock tree: 164.9 ps | run r34, `scripts/measure_targets` |
+| Routing | signals M1 to M7, power M8 and M9 | global route without overflow; detailed route 0 violations, and again after each ECO round; sign-off routing, DRC and LVS pass | run r34 |
+| Static IR drop | 3% per rail, 2 mW per SRAM | sign-off: VDD 0.73%, VSS 0.78%, ideal supplies on the four M9 pins; 35.0 mW total at TT on the workload case | run r34 |
+| Slew and capacitance | the kit's limits at every corner | sign-off: no pin over, worst slew 0.2612 ns at SS against 0.32 ns | run r34 |
+| Clock skew at port registers | sign-off's port budget | 10.6 ps at FF (10.0 at SS) against 58.1 ps on `clk`, 0 of 600 port registers over; `ring_clk` passes | run r34 |
+| Scan | full scan, clock gating throughout | 8 chains on clk (610 flops), 1 on ring_clk (73); shift simulation through every chain of the final netlist passes | run r34, `scripts/scan_shift` |
+| Unknowns after reset | no control output unknown | none after reset (Icarus, four-state, `XPROP PASS`) | run r34, `scripts/xprop_reset` |
+| Mutants | signoff's bars | 30 of 30 caught, control 20 of 20 (100%) | run r34 |
+| Coverage | 90% of lines and branches | 624 of 624 lines, 210 of 210 branches (100%), one branch excluded with a proof | run r34 |
 
-Runs r11 and r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r33 that of
+Runs r11 and r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r34 that of
 ae540ba (`runs/` has each run's record). Sign-off figures come from the whole `signoff run` of
-`make signoff` in run r33 (`runs/r33_signoff.txt`), the bench, mutant and coverage figures from the
-same run, and the others from our own scripts in that run on r33's final database. Figures
+`make signoff` in run r34 (`runs/r34_signoff.txt`), the bench, mutant and coverage figures from the
+same run, and the others from our own scripts in that run on r34's final database. Figures
 that rest on the SRAM's timing view are estimates, because the kit gives that view at the typical
 corner only and we scale it by the kit's own flop ratios (1.45 late at SS, 0.70 early at FF).
 
@@ -98,9 +99,6 @@ that does not hold. Both run in `make test`.
 
 ## Open items
 
-- A `make signoff` from a clean checkout of commit 582ba43, the commit that holds r33's views, has
-  not been run. r33 was built at c3f27b2 and signed at 582ba43 on the same build, and the two
-  commits differ in `views/`, records and a proof that the flow does not read.
 - Mutants of a second draw (`signoff run --seed 2`): survivor 25 holds the output of the core-side
   `ring_reset_sync` at 1, so the core keeps its status request up through a ring reset. It is
   visible at the ports. `formal/ring_survivors.sby` proves that it differs from the RTL only in bits
