@@ -15,7 +15,8 @@ stage from b901a37 alone, so that one commit carries both the flow and the views
 compares.
 
 Beside the run, one core (niced) ran the per-bit proofs of ``formal/ring_capture_rule.sby`` and
-later ``make formal-capture``, and from 00:56 to 02:01 the CI script ran niced in another clone.
+later ``make formal-capture THREADS=1`` in a clean clone of commit 1346a9a (154 min, exit 0: 27
+proofs passed and the two tasks that must fail failed), and from 00:56 to 02:01 the CI script ran niced in another clone.
 Neither reads or writes this run's folder.
 
 Stages
@@ -61,6 +62,10 @@ views at SS, TT and FF that the run wrote are byte for byte the ones committed i
 ``record`` passed too: the run's figures equal those that ``runs/signoff.csv`` holds from r33, so
 that file was not renewed. The routed picture that the run drew is byte for byte r33's, and the
 bypass report of the finish step is line for line r33's (``runs/r33_bypass_ss.txt``).
+
+After the make ended, ``signoff run signoff/veu_slice.toml --release -j 14`` on the same build and
+clone (its own ``--out``) ended ``SIGNOFF PASS veu_slice: 30 passed; not applicable: lock, frozen,
+antenna, levels`` with the release bars applied (03:44 to 04:02).
 
 Sign-off figures: setup +16.7 ps at SS, +226.6 ps at TT, +296.7 ps at FF in func; hold +6.8 ps at
 FF, +17.8 ps at TT, +26.3 ps at SS; shift setup +879.4 ps at SS; port skew 10.6 ps; IR drop 0.775%

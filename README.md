@@ -136,6 +136,23 @@ proves that no flag survives a core reset, and sign-off's faults check replays i
 
 ## Release notes
 
+### 1.1, commit b901a37
+
+The figures are those of run r34 (RTL commit ae540ba), which rebuilt every stage from a clean
+checkout of b901a37 and repeated run r33's figures. The design is signed off.
+
+- Sign-off: the `signoff` of `make signoff` ended `SIGNOFF PASS veu_slice: 30 passed`, and
+  `signoff run --release` on the same build ended `SIGNOFF PASS veu_slice: 30 passed`
+  (`runs/r34_signoff.txt`). Setup +16.7 ps at SS, hold +6.8 ps at FF, no slew or capacitance miss,
+  DRC and LVS clean, IR drop 0.73% on VDD and 0.78% on VSS, 35.0 mW at TT on the workload case.
+- The `clk` spread at SS is 44.9 ps against the specification's 60 ps (`scripts/measure_targets`),
+  which 1.0 missed at 91.3 ps. The ECO sizes a clock leaf's driver for slew rather than splitting
+  the leaf.
+- Hand-off: LEF abstract and Liberty at SS, TT and FF in `views/`, byte for byte the ones r34 built.
+  `doc/integration.rst` gives placement, ring order, clock insertion, port budgets, reset, DMA,
+  interrupts, supplies, SRAM timing and the reference model.
+- Open: the items above.
+
 ### 1.0, commit 1b49ee6
 
 The figures are those of runs r29 and r30 (RTL commit ae540ba), which are the same. r30 rebuilt
