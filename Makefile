@@ -81,7 +81,8 @@ handoff:
 update-views: handoff
 	cp $(BUILD)/flow/views/veu_slice.lef $(BUILD)/flow/views/veu_slice_*.lib views/
 
-# The whole sign-off from a clean checkout, then our own checks
+# The whole sign-off from a clean checkout, then our own checks. Each
+# signoff run writes its figures to runs/signoff.csv (--record).
 # Every check runs even when an earlier one fails, and the target fails
 # if any of them did.
 # The ECO's layout starts from 1.1's final database, so it and its sign-off
@@ -93,7 +94,7 @@ signoff:
 .PHONY: signoff-release-1.1 signoff-release-1.2
 signoff-release-1.1:
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/veu_slice || status=1; \
+	$(SIGNOFF) -j $(THREADS) --record --out $(BUILD)/signoff/veu_slice || status=1; \
 	scripts/scan_shift $(BUILD)/flow/final.odb || status=1; \
 	scripts/xprop_reset || status=1; \
 	scripts/measure_targets $(BUILD)/flow/final.odb || status=1; \
@@ -218,7 +219,7 @@ eco-update-views: eco-handoff
 # Sign-off of release 1.2, then our own checks on the ECO's database
 eco-signoff:
 	status=0; \
-	$(ECO_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/veu_slice_eco || status=1; \
+	$(ECO_SIGNOFF) -j $(THREADS) --record --out $(BUILD)/signoff/veu_slice_eco || status=1; \
 	SCAN_BUILD=$(ECO)/scan scripts/scan_shift $(ECO)/flow/final.odb || status=1; \
 	XPROP_BUILD=$(ECO)/xprop scripts/xprop_reset $(ECO_SRC)/rtl || status=1; \
 	TARGETS_BUILD=$(ECO)/targets scripts/measure_targets $(ECO)/flow/final.odb || status=1; \

@@ -75,7 +75,7 @@ Yosys with `read_slang`, Verilator, KLayout and Python 3. No package is fetched 
     make handoff     # final database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
     make update-views   # copy the hand-off LEF and Liberty into views/
     make abutment    # two abstracts side by side, and its negative run
-    make signoff     # everything above and the 1.2 ECO from a clean checkout, both signoffs, and our own checks
+    make signoff     # everything above and the 1.2 ECO from a clean checkout, both signoffs (--record), and our own checks
     make eco-source  # the 1.2 copy of the RTL, model, bench and cases in build/eco/src (eco/nan_fixed.patch)
     make eco-bench   # the copy's model self-test, its cases, and signoff's design and bench checks on it
     make eco-layout  # the 1.2 ECO (eco/nan_fixed.tcl) on the 1.1 final database
