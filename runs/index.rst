@@ -20,6 +20,12 @@ r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r34 th
 Closing runs
 ------------
 
+- Run r37, a ``make signoff THREADS=14`` from a clean checkout of commit cc08be0 alone on the
+  machine, rebuilt 1.1 stage for stage as r34 (views and picture byte for byte) and the 1.2 ECO on
+  its own final database as r35 (24 cells, 196 nets rerouted). Both ``signoff`` runs ended
+  ``SIGNOFF PASS`` with ``--record`` (``r37_clean_release.rst``), and our own checks passed on both
+  databases. It took 6 h 48 min. Run r36, the same at 3bb9e5a, was stopped by the out-of-memory
+  killer in its detailed route while ECO trials ran beside it.
 - Run r34, a ``make signoff THREADS=14`` from a clean checkout of commit b901a37 in an empty build
   folder, rebuilt every stage from that one commit. Its ``signoff`` ended
   ``SIGNOFF PASS veu_slice: 30 passed`` (``r34_signoff.txt``), ``rebuilt`` included, so the abstract

@@ -20,9 +20,11 @@ Release 1.1 is signed off at commit b901a37 (RTL commit ae540ba) by run r34, a
 figure below is from run r34 unless it names another run. The sign-off, bench, mutant and coverage
 figures come from `signoff`, and the others from our own scripts on r34's final database. Release
 1.2 is a functional ECO on 1.1's final database (run r35): a NaN converted to fixed point
-gives -32768 where 1.1 gives 0. Its `signoff` on that database ended
-`SIGNOFF PASS veu_slice_eco: 31 passed`. A `make signoff` from a clean checkout that rebuilds 1.1
-and the ECO at one commit is still to run, so 1.2 is not yet signed off.
+gives -32768 where 1.1 gives 0. Release 1.2 is signed off at commit cc08be0 by run r37, a
+`make signoff THREADS=14` from a clean checkout that rebuilt 1.1 stage for stage as r34 and the ECO
+on that run's own final database as r35. Its two `signoff` runs, with `--record`, ended
+`SIGNOFF PASS veu_slice: 29 passed` and `SIGNOFF PASS veu_slice_eco: 30 passed` (the record check
+writes rather than compares), and our own checks passed on both databases.
 The history of the closing runs is in [Runs](runs/index.rst), section History.
 
 ## Targets and results
@@ -46,7 +48,7 @@ The history of the closing runs is in [Runs](runs/index.rst), section History.
 | Mutants | sign-off's bars | 30 of 30 caught, control 20 of 20 |
 | Coverage | 90% of lines and branches | 624 of 624 lines, 210 of 210 branches, one branch excluded with a proof |
 
-Release 1.2 (run r35) against 1.1, from `signoff` on each database:
+Release 1.2 (runs r35 and r37, the same figures) against 1.1, from `signoff` on each database:
 
 | Figure | 1.1 (run r34) | 1.2 (run r35) |
 |---|---|---|
@@ -94,10 +96,6 @@ run, which must find a counterexample.
 
 ## Open items
 
-- Release 1.2 has not had a `make signoff` from a clean checkout at one commit. Its sign-off ran
-  on the ECO of run r34's final database (run r35); the one clean run tried (r36) was stopped by
-  the out-of-memory killer in its detailed route while ECO trials ran beside it.
-
 - Survivor 25 of the second mutant draw (`signoff run --seed 2`) holds the core-side
   `ring_reset_sync` output at 1, so the core keeps its status request up through a ring reset, which
   is visible at the ports. `formal/ring_survivors.sby` proves that it differs from the RTL only in
@@ -125,14 +123,17 @@ run, which must find a counterexample.
 
 ## Release notes
 
-### 1.2, the NaN-to-fixed ECO (run r35)
+### 1.2, the NaN-to-fixed ECO, commit cc08be0 (runs r35 and r37)
 
 - Convert op 00 gives -32768 (0x8000) with invalid for a NaN, quiet or signaling, of either sign,
   at every scale and in both lanes. 1.1 gives 0 with invalid. Nothing else changes.
 - A scripted ECO (`eco/nan_fixed.tcl`) on 1.1's final database adds 24 cells and reroutes 196
   nets. `eco/nan_fixed.patch` carries the RTL, model, case and bench change, applied to a copy.
-- `signoff/veu_slice_eco.toml` ended `SIGNOFF PASS veu_slice_eco: 31 passed` on r35's database.
-  The clean rebuild of 1.1 and the ECO at one commit has not run yet. Views in `views/eco`.
+- Signed off. `signoff/veu_slice_eco.toml` ended `SIGNOFF PASS veu_slice_eco: 31 passed` on r35's
+  database, and `make signoff` from a clean checkout of cc08be0 (run r37, 6 h 48 min) rebuilt 1.1
+  and the ECO with the same figures, both `signoff` runs passing with `--record`. The ECO's views
+  in `views/eco` are byte for byte the ones r37 built; its abstract is 1.1's but for its first
+  comment line.
 
 ### 1.1, commit b901a37 (run r34)
 
