@@ -245,7 +245,8 @@ Releases
 
 Release 1.1 is commit b901a37, signed off by run r34. Release 1.2 is a functional ECO of the convert
 unit on 1.1's final database (run r35), signed off at commit cc08be0 by run r37, which changes the
-result of FP32 to fixed point (convert op 00) for a NaN input. Its views are in ``views/eco``. Its abstract is 1.1's, line for line apart
+result of FP32 to fixed point (convert op 00) for a NaN input. Run r38 rebuilt both releases again
+and passed the release bars of ``signoff`` on each. Its views are in ``views/eco``. Its abstract is 1.1's, line for line apart
 from the comment that names the database, so a floorplan built on 1.1 takes 1.2 unchanged. Its
 Liberty views differ from 1.1's in the timing figures only.
 

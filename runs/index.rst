@@ -20,6 +20,10 @@ r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r34 th
 Closing runs
 ------------
 
+- Run r38 repeated r37 on a new machine, at commit eed8d3f, in 3 h 28 min with the same figures
+  at every stage, and then ran ``signoff run --release`` on that build for both configurations:
+  ``SIGNOFF PASS veu_slice: 30 passed`` and ``SIGNOFF PASS veu_slice_eco: 31 passed``
+  (``r38_second_machine.rst``). It was the first release run on a 1.2 database.
 - Run r37, a ``make signoff THREADS=14`` from a clean checkout of commit cc08be0 alone on the
   machine, rebuilt 1.1 stage for stage as r34 (views and picture byte for byte) and the 1.2 ECO on
   its own final database as r35 (24 cells, 196 nets rerouted). Both ``signoff`` runs ended

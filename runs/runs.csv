@@ -35,3 +35,4 @@ r33,ae540ba,make signoff from a clean clone at c3f27b2 (every stage; leaf driver
 r34,ae540ba,make signoff from a clean clone at b901a37 (every stage; the committed views are r33's); its own signoff passes,+16.7 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 final,7546.5 final,r34_closing_run.rst
 r35,ae540ba + eco/nan_fixed.patch,release 1.2 ECO on r34's final database (24 cells; whole-block reroute keeps other wires); its signoff passes (with --record),+12.0 (sign-off),0.0,+6.8 (FF),not run (ECO),0,50183 final,7549.1 final,r35_nan_fixed_eco.rst
 r37,ae540ba (+ eco/nan_fixed.patch for 1.2),make signoff from a clean clone at cc08be0 (1.1 every stage and the 1.2 ECO on its own final database); both signoffs pass with --record,+16.7 / +12.0 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 / 50183 final,7546.5 / 7549.1 final,r37_clean_release.rst
+r38,ae540ba (+ eco/nan_fixed.patch for 1.2),make signoff from a clean clone at eed8d3f on a new machine (as r37) then signoff --release for both; all four signoffs pass,+16.7 / +12.0 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 / 50183 final,7546.5 / 7549.1 final,r38_second_machine.rst

@@ -24,7 +24,9 @@ gives -32768 where 1.1 gives 0. Release 1.2 is signed off at commit cc08be0 by r
 `make signoff THREADS=14` from a clean checkout that rebuilt 1.1 stage for stage as r34 and the ECO
 on that run's own final database as r35. Its two `signoff` runs, with `--record`, ended
 `SIGNOFF PASS veu_slice: 29 passed` and `SIGNOFF PASS veu_slice_eco: 30 passed` (the record check
-writes rather than compares), and our own checks passed on both databases.
+writes rather than compares), and our own checks passed on both databases. Run r38 repeated r37 on
+a new machine at commit eed8d3f with the same figures, and `signoff run --release` on its build
+ended `SIGNOFF PASS veu_slice: 30 passed` and `SIGNOFF PASS veu_slice_eco: 31 passed`.
 The history of the closing runs is in [Runs](runs/index.rst), section History.
 
 ## Targets and results
@@ -48,7 +50,7 @@ The history of the closing runs is in [Runs](runs/index.rst), section History.
 | Mutants | sign-off's bars | 30 of 30 caught, control 20 of 20 |
 | Coverage | 90% of lines and branches | 624 of 624 lines, 210 of 210 branches, one branch excluded with a proof |
 
-Release 1.2 (runs r35 and r37, the same figures) against 1.1, from `signoff` on each database:
+Release 1.2 (runs r35, r37 and r38, the same figures) against 1.1, from `signoff` on each database:
 
 | Figure | 1.1 (run r34) | 1.2 (run r35) |
 |---|---|---|
@@ -123,7 +125,7 @@ run, which must find a counterexample.
 
 ## Release notes
 
-### 1.2, the NaN-to-fixed ECO, commit cc08be0 (runs r35 and r37)
+### 1.2, the NaN-to-fixed ECO, commit cc08be0 (runs r35, r37 and r38)
 
 - Convert op 00 gives -32768 (0x8000) with invalid for a NaN, quiet or signaling, of either sign,
   at every scale and in both lanes. 1.1 gives 0 with invalid. Nothing else changes.
@@ -131,7 +133,8 @@ run, which must find a counterexample.
   nets. `eco/nan_fixed.patch` carries the RTL, model, case and bench change, applied to a copy.
 - Signed off. `signoff/veu_slice_eco.toml` ended `SIGNOFF PASS veu_slice_eco: 31 passed` on r35's
   database, and `make signoff` from a clean checkout of cc08be0 (run r37, 6 h 48 min) rebuilt 1.1
-  and the ECO with the same figures, both `signoff` runs passing with `--record`. The ECO's views
+  and the ECO with the same figures, both `signoff` runs passing with `--record`. Run r38 did the
+  same on a new machine, and `signoff run --release` passed for both configurations on its build. The ECO's views
   in `views/eco` are byte for byte the ones r37 built; its abstract is 1.1's but for its first
   comment line.
 
