@@ -134,9 +134,9 @@ run, which must find a counterexample.
 - Signed off. `signoff/veu_slice_eco.toml` ended `SIGNOFF PASS veu_slice_eco: 31 passed` on r35's
   database, and `make signoff` from a clean checkout of cc08be0 (run r37, 6 h 48 min) rebuilt 1.1
   and the ECO with the same figures, both `signoff` runs passing with `--record`. Run r38 did the
-  same on a new machine, and `signoff run --release` passed for both configurations on its build. The ECO's views
-  in `views/eco` are byte for byte the ones r37 built; its abstract is 1.1's but for its first
-  comment line.
+  same on a new machine, and `signoff run --release` passed for both configurations on its build.
+  The ECO's views in `views/eco` are byte for byte the ones r37 and r38 built. Its abstract is
+  1.1's but for its first comment line.
 
 ### 1.1, commit b901a37 (run r34)
 
