@@ -560,6 +560,37 @@ def saturating_vectors(scale):
     return vectors
 
 
+def nan_fixed_vectors():
+    """FP32-to-fixed converts of NaNs, played in pairs so that each class reaches both lanes.
+    Each pair is (low lane, high lane)."""
+    pairs = [
+        (0x7FC00000, 0xFF800001),
+        (0xFF800001, 0x7FC00000),
+        (0xFFC00000, 0x7F800001),
+        (0x7F800001, 0xFFC00000),
+        (0x7FA5A5A5, 0xFFFFFFFF),
+        (0xFFFFFFFF, 0x7FA5A5A5),
+        (0x7FFFFFFF, 0xFFBFFFFF),
+        (0xFFBFFFFF, 0x7FFFFFFF),
+        (0xFFC00000, 0x00000000),
+        (0x00000000, 0x7F800001),
+    ]
+    return [("cvt", 0, x, 0, 0) for pair_of_lanes in pairs for x in pair_of_lanes]
+
+
+def capture_then_nan_converts(case):
+    """Read the flags by a CAPTURE, then play the NaN converts, whose invalid flag comes after it.
+    The CAPTURE falls 112 cycles after the last op, so that it sees every flag raised before."""
+    capture = case.cycle + 112
+    case.capture(capture)
+    while case.cycle < capture + 52:
+        inputs, _ = case.tick()
+        assert not (inputs["fma_valid"] or inputs["add_valid"] or inputs["cvt_valid"])
+    play_vectors(case, nan_fixed_vectors())
+    case.run_until_quiet()
+    return case.capture_flags[capture]
+
+
 def play_vectors(case, vectors, swap=False):
     """Issue two lanes of one op every three cycles; send each result six cycles after issue."""
     groups = []
@@ -594,19 +625,22 @@ def play_vectors(case, vectors, swap=False):
 
 
 def case_units():
-    case = Case("units", scale=15, notes=["FMA, add and convert corner cases, converts at scale 15"])
+    case = Case("units", scale=15, notes=["FMA, add and convert corner cases, converts at scale 15",
+                                          "FP32-to-fixed converts of quiet and signaling NaNs of both signs in both lanes"])
     play_vectors(case, corner_vectors() + convert_vectors(15))
 
     # Each lane has its own special-case and zero-sign logic, so every pair is played again
     # with its lanes swapped
     play_vectors(case, corner_vectors(), swap=True)
+    play_vectors(case, nan_fixed_vectors())
     case.run_until_quiet()
     return case
 
 
 def case_units_exact():
-    case = Case("exact", scale=0, notes=["exact operations at scale 0 raise no flag",
-                                         "one bundle writing a register from three units is legal"])
+    case = Case("exact", scale=0, notes=["exact operations at scale 0 raise no flag, as a CAPTURE after them shows",
+                                         "one bundle writing a register from three units is legal",
+                                         "FP32-to-fixed converts of NaNs after the CAPTURE raise invalid only"])
     play_vectors(case, exact_vectors())
 
     # Legal landings on one register from one bundle and out of issue order
@@ -640,13 +674,25 @@ def case_units_exact():
         case.at(s + 4, prm_valid=1, prm_src=8)
         case.run(12)
     case.run_until_quiet()
+
+    # NaN converts, kept behind a CAPTURE that reads no flag
+    captured = capture_then_nan_converts(case)
+    assert captured == 0, "exact: flags %02x before the NaN converts" % captured
+    assert case.model.flags == veu_fp.INVALID, "exact: flags %02x after the NaN converts" % case.model.flags
     return case
 
 
 def case_units_saturate():
-    case = Case("saturate", scale=31, notes=["conversions at scale 31: saturation is the only flag"])
+    case = Case("saturate", scale=31, notes=["conversions at scale 31 raise saturation and no other flag, as a CAPTURE after them shows",
+                                             "FP32-to-fixed converts of NaNs after the CAPTURE add invalid only"])
     play_vectors(case, saturating_vectors(31))
     case.run_until_quiet()
+
+    # NaN converts, kept behind a CAPTURE that reads saturation alone
+    captured = capture_then_nan_converts(case)
+    assert captured == veu_fp.SATURATION, "saturate: flags %02x before the NaN converts" % captured
+    assert case.model.flags == veu_fp.SATURATION | veu_fp.INVALID, \
+        "saturate: flags %02x after the NaN converts" % case.model.flags
     return case
 
 

@@ -7,7 +7,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from veu_fp import add, convert, fma
+from veu_fp import add, convert, fma, vector
 from veu_model import SliceModel, idle_inputs
 
 NX, UF, OF, NV, SAT = 0x08, 0x04, 0x02, 0x01, 0x10
@@ -104,11 +104,27 @@ class ConvertUnit(unittest.TestCase):
         self.check(0, 0xBF800000, 15, 0x8000, 0)
         self.check(0, 0xBF800080, 15, 0x8000, NX)
         self.check(0, 0x38400000, 15, 0x0002, NX)
-        self.check(0, 0x7FC00000, 15, 0x0000, NV)
+        self.check(0, 0x7FC00000, 15, 0x8000, NV)
         self.check(0, 0xFF800000, 15, 0x8000, SAT)
         self.check(1, 0x00004000, 15, 0x3F000000, 0)
         self.check(1, 0xABCD8000, 15, 0xBF800000, 0)
         self.check(1, 0x00000000, 15, 0x00000000, 0)
+
+    def test_fixed_nan(self):
+        quiet = (0x7FC00000, 0xFFC00000, 0x7FFFFFFF, 0xFFFFFFFF, 0x7FC00001)
+        signaling = (0x7F800001, 0xFF800001, 0x7FA5A5A5, 0xFFBFFFFF, 0xFFA5A5A5)
+        for x in quiet + signaling:
+            for scale in (0, 9, 15, 31):
+                self.check(0, x, scale, 0x8000, NV)
+
+    def test_fixed_nan_lanes(self):
+        cases = ((0x7F800001FFC00000, 0x0000800000008000),
+                 (0x00000000FFFFFFFF, 0x0000000000008000),
+                 (0x7FA5A5A500000000, 0x0000800000000000))
+        for scale in (0, 15, 31):
+            for operand, result in cases:
+                self.assertEqual(vector(lambda x: convert(0, x, scale), operand), (result, NV),
+                                 "cvt 0 %016x scale %d" % (operand, scale))
 
     def test_half(self):
         self.check(2, 0x477FEF00, 0, 0x7BFF, NX)

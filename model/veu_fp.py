@@ -244,7 +244,7 @@ def convert(op, x, scale):
 def float_to_fixed(x, scale):
     kind, sign, mantissa, exponent = decode32(x)
     if is_nan(kind):
-        return 0, INVALID
+        return 0x8000, INVALID
     if kind == INF:
         return (0x8000 if sign else 0x7FFF), SATURATION
     if kind == ZERO:

@@ -68,7 +68,7 @@ module veu_cvt_lane (
 
   always_comb begin
     if (is_nan) begin
-      fixed_result = 16'd0;
+      fixed_result = 16'h8000;
       fixed_flags = 5'b00001;
     end else if (fixed_saturate) begin
       fixed_result = sign ? 16'h8000 : 16'h7FFF;

@@ -261,7 +261,7 @@ module veu_slice_tb;
     if (exponent == 255) begin
       if (x[22:0] != 0) begin
         flags[0] = 1'b1;
-        return 32'h0;
+        return 32'h0000_8000;
       end
       flags[4] = 1'b1;
       return sign ? 32'h0000_8000 : 32'h0000_7fff;
@@ -364,7 +364,7 @@ module veu_slice_tb;
     result = fp32_to_fixed(32'hc020_0000, 0, flags);
     if (result != 32'hfffe || flags != 5'h08) bench_error("-2.5 at scale 0");
     result = fp32_to_fixed(32'h7fc0_0000, 3, flags);
-    if (result != 32'h0 || flags != 5'h01) bench_error("NaN");
+    if (result != 32'h8000 || flags != 5'h01) bench_error("NaN");
     if (fixed_to_fp32(32'h30, 5) != 32'h3fc0_0000) bench_error("48 at scale 5");
     if (fixed_to_fp32(32'h8000, 5) != 32'hc480_0000) bench_error("-32768 at scale 5");
     if (fixed_to_fp32(32'h1234_ffff, 0) != 32'hbf80_0000) bench_error("-1 at scale 0");
@@ -532,8 +532,18 @@ module veu_slice_tb;
   drive_mode_t mode = DRIVE_OFF;
   int cycle = 0;
   int reset_left = 0;
-  real reset_fall = -1.0;
-  real reset_rise = -1.0;
+  // Directed resets as rst_n shows them. A reset still in progress has rise -1.
+  typedef struct {
+    real fall;
+    real rise;
+  } reset_span_t;
+
+  reset_span_t reset_spans[$];
+  // rst_n of the cycles to come, driven before reset_left, from the first cycle driven at or
+  // after reset_at
+  bit reset_wave[$];
+  real reset_at = 0.0;
+  real clock_edge = 0.0;
   bundle_t directed[$];
   bit traffic_core = 0;
   bit traffic_dma = 0;
@@ -1089,6 +1099,7 @@ module veu_slice_tb;
     forever begin
       @(posedge clk);
       cycle++;
+      clock_edge = $realtime;
       #(period / 4.0);
       if (mode == DRIVE_CASE)
         case_drive();
@@ -1099,14 +1110,16 @@ module veu_slice_tb;
         else if (traffic_core || traffic_dma)
           b = traffic_bundle();
         b.rst_n = 1'b1;
-        if (reset_left > 0) begin
+        if ($realtime >= reset_at && reset_wave.size() > 0)
+          b.rst_n = reset_wave.pop_front();
+        else if ($realtime >= reset_at && reset_left > 0) begin
           b.rst_n = 1'b0;
           reset_left--;
-          if (rst_n)
-            reset_fall = $realtime;
         end
-        else if (!rst_n)
-          reset_rise = $realtime;
+        if (!b.rst_n && rst_n)
+          reset_spans.push_back('{fall: $realtime, rise: -1.0});
+        else if (b.rst_n && !rst_n && reset_spans.size() > 0)
+          reset_spans[reset_spans.size() - 1].rise = $realtime;
         apply(b);
         if (mode == DRIVE_MODEL)
           model_step(b);
@@ -1201,7 +1214,7 @@ module veu_slice_tb;
 
   // Ring side. One agent process drives the ring, so that its checks are expanded only once.
   // Every ring job starts and ends 2.5 ns after a rising edge of ring_clk.
-  typedef enum int {JOB_SYNC, JOB_PASS, JOB_FORWARD, JOB_TARGET, JOB_RESET, JOB_RAW} ring_job_t;
+  typedef enum int {JOB_SYNC, JOB_PASS, JOB_IDLE, JOB_FORWARD, JOB_TARGET, JOB_RESET, JOB_RAW} ring_job_t;
 
   bit overrun = 0;
   bit overrun_known = 1;
@@ -1274,7 +1287,7 @@ module veu_slice_tb;
       end
 
       case (job_kind)
-        JOB_PASS, JOB_RESET: steps = job_count;
+        JOB_PASS, JOB_IDLE, JOB_RESET: steps = job_count;
         JOB_FORWARD: steps = 8;
         JOB_SYNC: steps = 0;
         default: steps = 1;
@@ -1290,8 +1303,8 @@ module veu_slice_tb;
         op = job_op;
         data = job_data;
         case (job_kind)
-          JOB_PASS: begin
-            op = $urandom_range(1, 0) ? RING_SHIFT : RING_NOP;
+          JOB_PASS, JOB_IDLE: begin
+            op = job_kind == JOB_PASS && $urandom_range(1, 0) ? RING_SHIFT : RING_NOP;
             data = $urandom;
             want_op = op;
             want_data = data;
@@ -1431,6 +1444,10 @@ module veu_slice_tb;
     ring_job(JOB_PASS, cycles, RING_NOP, 32'h0, RING_AUTO);
   endtask
 
+  task automatic ring_idle(input int cycles);
+    ring_job(JOB_IDLE, cycles, RING_NOP, 32'h0, RING_AUTO);
+  endtask
+
   task automatic ring_forwarding();
     ring_job(JOB_FORWARD, 0, RING_NOP, 32'h0, RING_AUTO);
   endtask
@@ -1498,16 +1515,112 @@ module veu_slice_tb;
     ring_pass(8);
   endtask
 
+  // Ring cycles of the refusal around the core resets from reset_spans[first] on. A CAPTURE or
+  // UPDATE aimed at the slice is refused from the third ring cycle after the first fall through
+  // the 12th after the last rise, and served again by ready_edge at the latest. An end that
+  // depends on a reset still to come or in progress is left open.
+  task automatic reset_window(input int first, output int first_seen, output int last_refused,
+                              output int ready_edge);
+    int fall_edge;
+    int rise_edge;
+    int bound;
+    first_seen = 1 << 30;
+    last_refused = 1 << 30;
+    ready_edge = 1 << 30;
+    if (reset_spans.size() <= first)
+      return;
+    first_seen = ring_edge_after(reset_spans[first].fall) + 3;
+    if (reset_left > 0 || reset_wave.size() > 0 || reset_spans[reset_spans.size() - 1].rise < 0.0)
+      return;
+    ready_edge = 0;
+    for (int i = first; i < reset_spans.size(); i++) begin
+      fall_edge = ring_edge_after(reset_spans[i].fall);
+      rise_edge = ring_edge_after(reset_spans[i].rise);
+      if (i > first && fall_edge + 3 > last_refused + 1)
+        bench_error("core resets too far apart for one refusal window");
+      last_refused = rise_edge + 12;
+
+      // served again 16 ring cycles after a short reset falls, 14 after a long one rises
+      bound = fall_edge + 16 > rise_edge + 14 ? fall_edge + 16 : rise_edge + 14;
+      // A reset that may meet the ring side still acknowledging the one before is indicated
+      // only once that acknowledgement has fallen, which costs it two more ring cycles
+      if (i > first && fall_edge < ready_edge && fall_edge + 18 > bound)
+        bound = fall_edge + 18;
+      if (bound > ready_edge)
+        ready_edge = bound;
+    end
+  endtask
+
+  // Time from t to the next ring edge
+  function automatic real ring_lead(input real t);
+    return RING_FIRST_EDGE + (ring_edge_after(t) - 1) * RING_PERIOD - t;
+  endfunction
+
+  // A CAPTURE aimed at the slice in every ring cycle from the next one, around the core resets
+  // from reset_spans[first] on. Before the refusal window it may be served, with the status held
+  // from before the resets. With to_service the CAPTUREs go on after the window until one is
+  // served, by ready_edge at the latest. ring_overrun is set beforehand, so that no answer is
+  // all zeros like a refusal.
+  task automatic captures_through_resets(input int first, input logic [31:0] held, input bit to_service);
+    int first_seen;
+    int last_refused;
+    int ready_edge;
+    int next_edge;
+    int served_edge;
+    logic [1:0] out_op;
+    logic [31:0] out_data;
+    served_edge = -1;
+    if (!overrun || !overrun_known)
+      bench_error("refusals of a core reset checked while ring_overrun is clear");
+    forever begin
+      ring_sync();
+      next_edge = ring_edge_after($realtime);
+      reset_window(first, first_seen, last_refused, ready_edge);
+      if (!to_service && next_edge > last_refused)
+        break;
+
+      if (next_edge >= first_seen && next_edge <= last_refused)
+        ring_target(RING_CAPTURE, {8'h0, 24'($urandom)}, RING_REFUSED, out_data);
+      else if (next_edge >= ready_edge) begin
+        ring_capture(RING_AUTO);
+        served_edge = next_edge;
+        break;
+      end
+      else begin
+        ring_step(RING_CAPTURE, {8'h0, 24'($urandom)}, out_op, out_data);
+        checks++;
+        if (out_op !== RING_SHIFT)
+          fail($sformatf("ring edge %0d CAPTURE near a core reset: expected out op 1 actual %0d", sample_edge,
+                         out_op));
+        else if (out_data !== 32'h0 && next_edge < first_seen) begin
+          if (out_data !== held)
+            fail($sformatf("ring edge %0d CAPTURE as the core reset starts: expected out 1/00000000 or 1/%08h actual 1/%08h",
+                           sample_edge, held, out_data));
+        end
+        else if (out_data !== 32'h0) begin
+          check_status(out_data, sample_time, "first CAPTURE served after the core reset");
+          served_edge = next_edge;
+          break;
+        end
+      end
+    end
+    $display("%s: core resets from ring cycle %0d to %0d, refused %0d to %0d, served again in %0d (at the latest %0d)",
+             run_name, ring_edge_after(reset_spans[first].fall), ring_edge_after(reset_spans[reset_spans.size() - 1].rise),
+             first_seen, last_refused, served_edge, to_service ? ready_edge : -1);
+  endtask
+
   // Core reset in mid-traffic, with a CAPTURE in every ring cycle in which the ring side
   // must refuse it and one UPDATE among them. With early_update, an UPDATE also arrives in the
   // ring cycle in which rst_n falls. It may be refused or forwarded, but never applied.
   task automatic core_reset_with_refusals(input int cycles, input bit early_update);
+    int first;
     int first_seen;
     int last_refused;
     int ready_edge;
     int next_edge;
     logic [31:0] out_data;
     bit update_sent;
+    first = reset_spans.size();
     if (early_update)
       ring_sync();
     reset_left = cycles;
@@ -1518,18 +1631,7 @@ module veu_slice_tb;
     forever begin
       ring_sync();
       next_edge = ring_edge_after($realtime);
-
-      // ring cycles counted from those in which rst_n falls and rises
-      if (reset_rise > reset_fall) begin
-        first_seen = ring_edge_after(reset_fall) + 3;
-        last_refused = ring_edge_after(reset_rise) + 11;
-        ready_edge = ring_edge_after(reset_rise) + 16;
-      end
-      else begin
-        first_seen = ring_edge_after(reset_fall) + 3;
-        last_refused = 1 << 30;
-        ready_edge = 1 << 30;
-      end
+      reset_window(first, first_seen, last_refused, ready_edge);
       if (next_edge >= ready_edge)
         break;
       if (next_edge >= first_seen && next_edge <= last_refused) begin
@@ -1545,6 +1647,108 @@ module veu_slice_tb;
     end
     if (!update_sent)
       bench_error("core reset window too short for the refusal checks");
+  endtask
+
+  // Ring reset in ring cycle N inside a long core reset that began in N-6, with an UPDATE in
+  // each of N+1 to N+3. The ring reset must not end the refusal, so all three are refused, and
+  // the scale reads 0 once the slice serves again.
+  task automatic ring_reset_in_core_reset();
+    int first;
+    int reset_edge;
+    logic [31:0] out_data;
+    first = reset_spans.size();
+    ring_sync();
+    reset_edge = ring_edge_after($realtime) + 6;
+    reset_left = 360;
+    ring_idle(6);
+    if (ring_edge_after(reset_spans[first].fall) != reset_edge - 6)
+      bench_error("core reset of the ring reset check fell outside its ring cycle");
+    ring_reset(1);
+    repeat (3)
+      ring_target(RING_UPDATE, 32'h0015_4000, RING_REFUSED, out_data);
+    captures_through_resets(first, 32'h0, 1);
+  endtask
+
+  // One-cycle core reset sampled by the clk edge given by position in ring cycle F, a ring
+  // reset in F+1 and an UPDATE to scale 21 in F+3, which must be refused and never applied.
+  // The scale is 3 before and must read 0 afterwards.
+  task automatic short_reset_then_ring_reset(input int position, output bit placed);
+    int first;
+    int reset_edge;
+    real edge_before;
+    real sample_edge_at;
+    logic [31:0] out_data;
+    ring_update(3, 8'h00, 0, RING_AUTO);
+    ring_pass(11);
+    ring_capture(RING_AUTO);
+
+    // the position-th clk edge after ring edge F-1, if it is still in F
+    first = reset_spans.size();
+    ring_sync();
+    reset_edge = ring_edge_after($realtime) + 1;
+    edge_before = RING_FIRST_EDGE + (reset_edge - 2) * RING_PERIOD;
+    sample_edge_at = clock_edge + period * ($floor((edge_before - clock_edge) / period) + 1 + position);
+    placed = ring_edge_after(sample_edge_at) == reset_edge;
+    if (!placed)
+      return;
+    reset_at = sample_edge_at - period;
+    reset_wave.push_back(1'b0);
+
+    ring_idle(2);
+    ring_reset(1);
+    ring_idle(1);
+    ring_target(RING_UPDATE, 32'h0015_4000, RING_REFUSED, out_data);
+    captures_through_resets(first, 32'h0, 0);
+    ring_sync();
+    ring_pass(reset_edge + 32 - ring_edge_after($realtime));
+    ring_capture(RING_AUTO);
+  endtask
+
+  // Burst of short core resets, low for lengths[i] clk cycles with gaps[i] high cycles between,
+  // and a CAPTURE aimed at the slice in every ring cycle from the first fall until the slice
+  // serves again. With lead 0 or more, rst_n first falls that many ns before a ring edge.
+  // Scale, flags and ring_overrun are set before, so that the CAPTURE afterwards shows the
+  // resets' clears.
+  task automatic core_reset_burst(input int lengths[$], input int gaps[$], input real lead, input int scale);
+    int first;
+    int next_edge;
+    real fall_at;
+    logic [31:0] held;
+
+    // state for the resets to clear
+    ring_update(scale, 8'hff, 0, RING_AUTO);
+    ring_capture(RING_AUTO);
+    ring_pass(1);
+    core_fma_flags();
+    core_settle();
+    ring_pass(12);
+    ring_target(RING_CAPTURE, {8'h0, 24'($urandom)}, RING_AUTO, held);
+
+    // first fall on a drive of the core driver
+    first = reset_spans.size();
+    ring_sync();
+    next_edge = ring_edge_after($realtime);
+    fall_at = clock_edge + 2.25 * period;
+    if (lead >= 0.0) begin
+      while (ring_lead(fall_at) < lead - 0.003 || ring_lead(fall_at) > lead + 0.003)
+        fall_at += period;
+    end
+    else
+      fall_at += $urandom_range(8, 0) * period;
+    reset_at = fall_at - period / 2.0;
+    foreach (lengths[i]) begin
+      repeat (lengths[i])
+        reset_wave.push_back(1'b0);
+      if (i < gaps.size())
+        repeat (gaps[i])
+          reset_wave.push_back(1'b1);
+    end
+
+    ring_pass(ring_edge_after(fall_at) - next_edge);
+    captures_through_resets(first, held, 1);
+    if (reset_spans[first].fall < fall_at - 0.002 || reset_spans[first].fall > fall_at + 0.002)
+      bench_error($sformatf("core reset burst fell at %0.3f ns, planned for %0.3f ns", reset_spans[first].fall,
+                            fall_at));
   endtask
 
   // Runs
