@@ -31,12 +31,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode select
+# Functional mode: scan muxes select D, and clock gates follow their enables.
+# In shift mode scan_en is left free, so that its own paths are timed too.
 if {$mode eq "func"} {
-  # Functional mode: scan muxes select D, and clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Shift mode: scan muxes select SI, and every clock gate is held open
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -76,13 +74,18 @@ set_input_delay {*}$core -min 0 $top_inputs
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 [concat $core_scan_in $scan_enable]
 
-# Sign-off holds scan_en constant in func and gives it 6 ns after its 4 ns
-# input delay in shift. The flow's own mode runs the core cycle, so there
-# the same 6 ns is written as a negative input delay.
+# scan_en has 6 ns after its 4 ns input delay in shift, against the clock of
+# each chain, so it is given against ring_clk as well. The flow's own mode
+# runs the core cycle, so there the same 6 ns is written as a negative input
+# delay.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max [expr {$core_period - (10000 - 4000)}] $scan_enable
 } else {
   set_input_delay {*}$core -max $scan_budget $scan_enable
+}
+if {$mode eq "shift"} {
+  set_input_delay {*}$ring -max $scan_budget $scan_enable -add_delay
+  set_input_delay {*}$ring -min 0 $scan_enable -add_delay
 }
 set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
@@ -117,6 +120,18 @@ set_max_delay [expr {5000 + 1162.5}] -ignore_clock_latency -from [get_ports ring
 # The two clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# In shift, scan_en as given against one clock also reaches the other clock's
+# chain, which the bound above would hold to one core period. Its own budget,
+# the shift period, bounds that copy instead. The loads of the port net stand
+# for the port, because the timer crashes on a net as a through point.
+if {$mode eq "shift"} {
+  set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+  if {![llength $scan_enable_loads]} {
+    error "veu_slice.sdc: found no load on the scan_en net"
+  }
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks ring_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable_loads -to [get_clocks clk]
+}
 
 # Bypass group: result chain and permute P1 registers to operand registers
 set bypass_sources {}

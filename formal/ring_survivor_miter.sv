@@ -64,8 +64,8 @@ module ring_survivor_miter #(
   logic [1:0]  op_q = '0;
   logic [31:0] data_q = '0;
   logic [12:0] word_q = '0;
-  logic        core_reset_seen = 1'b0;
-  logic        ring_reset_seen = 1'b0;
+  logic [2:0]  start_phase = '0;
+  logic        started;
   logic        clk_rise;
   logic        ring_rise;
 
@@ -80,13 +80,20 @@ module ring_survivor_miter #(
     op_q <= ring_in_op;
     data_q <= ring_in_data;
     word_q <= variant_word;
-    if (clk_rise && !rst_n_q) begin
-      core_reset_seen <= 1'b1;
-    end
-    if (ring_rise && !ring_rst_n_q) begin
-      ring_reset_seen <= 1'b1;
+    if (start_phase == 3'd0 || start_phase >= 3'd4) begin
+      if (ring_rise && start_phase != 3'd6) begin
+        start_phase <= start_phase + 3'd1;
+      end
+    end else if (clk_rise) begin
+      start_phase <= start_phase + 3'd1;
     end
   end
+
+  // start-up
+  // Synchronizers that no reset clears hold their power-up values until the core's reset
+  // indication has been raised and sampled. So both resets are held over a ring edge, three
+  // core edges after it and two more ring edges.
+  assign started = start_phase == 3'd6;
 
   // CAPTURE answered at this ring edge
   logic captured = 1'b0;
@@ -113,7 +120,7 @@ module ring_survivor_miter #(
 
   // both domains start in reset, scan shift off
   always_comb begin
-    if (!(core_reset_seen && ring_reset_seen)) begin
+    if (!started) begin
       assume (!rst_n && !ring_rst_n);
     end
     assume (!scan_en);
@@ -121,7 +128,7 @@ module ring_survivor_miter #(
 
   // checks
   always_comb begin
-    if (core_reset_seen && ring_reset_seen) begin
+    if (started) begin
       assert (reference_op == variant_op);
       assert (reference_scale == variant_scale);
       assert (((reference_data ^ variant_data) & ~STATUS_BITS) == 32'd0);

@@ -2,6 +2,8 @@
 // An UPDATE from the ring is applied whole in one cycle, and the status word is sent to the
 // ring over and over, each time sampled afresh. A core reset is held towards the ring until
 // the ring acknowledges it, and neither handshake restarts before that round has finished.
+// A reset that comes while the ring still acknowledges the previous one waits until that
+// acknowledgement has fallen, so the indication is only ever released on its own answer.
 
 module veu_config_status (
   input  logic        clk,
@@ -24,6 +26,8 @@ module veu_config_status (
   logic       reset_acked;
   logic       status_acked;
   logic       update_seen;
+  logic       reset_pending;
+  logic       reset_indicate;
   logic       reset_done;
   logic       apply;
   logic       status_start;
@@ -39,7 +43,11 @@ module veu_config_status (
     .sync_out (ring_running)
   );
 
-  veu_sync reset_ack_sync (
+  // A core reset must not clear these two. The acknowledgement would come back from the
+  // previous round looking fresh, and an UPDATE request left high would look new.
+  veu_sync #(
+    .CLEARED (1'b0)
+  ) reset_ack_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (core_reset_ack),
@@ -53,7 +61,9 @@ module veu_config_status (
     .sync_out (status_acked)
   );
 
-  veu_sync update_request_sync (
+  veu_sync #(
+    .CLEARED (1'b0)
+  ) update_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (update_request),
@@ -61,23 +71,34 @@ module veu_config_status (
   );
 
   // reset indication
+  // Raised only while the acknowledgement is low, held through the reset, and released on the
+  // acknowledgement once the reset has ended. A reset meeting a high acknowledgement is pending.
+  assign reset_indicate = core_reset_hold ? (~rst_n | ~reset_acked)
+                                          : ((~rst_n | reset_pending) & ~reset_acked);
+
   always_ff @(posedge clk) begin
-    core_reset_hold <= ~rst_n | (core_reset_hold & ~reset_acked);
+    core_reset_hold <= reset_indicate;
+    reset_pending <= (~rst_n | reset_pending) & ~reset_indicate;
   end
 
-  assign reset_done = ~core_reset_hold & ~reset_acked;
+  assign reset_done = ~core_reset_hold & ~reset_pending & ~reset_acked;
 
   // update receive
+  // The acknowledgement follows the request, and a request is applied only when it rises
+  // after the reset round has finished. One that is already high then is never applied,
+  // whichever of the crossing levels falls first.
   assign apply = update_seen & ~update_ack & reset_done;
   assign clear = apply ? update_word[7:0] : 8'd0;
 
   always_ff @(posedge clk) begin
+    update_ack <= update_seen;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_ack <= 1'b0;
       cfg_scale <= '0;
       flags <= '0;
     end else begin
-      update_ack <= update_ack ? update_seen : apply;
       if (apply) begin
         cfg_scale <= update_word[12:8];
       end

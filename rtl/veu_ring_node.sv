@@ -3,6 +3,8 @@
 // answers one that reaches count 0. A CAPTURE returns the last status word received from the
 // core, and an UPDATE is held for the core behind a level request. Operations aimed at the
 // slice are refused within 12 ring cycles of an accepted UPDATE or of the end of a core reset.
+// The core's reset indication is sampled twice: once for the refusal, by a synchronizer that a
+// ring reset leaves running, and once for the acknowledgement, which a ring reset clears.
 
 module veu_ring_node (
   input  logic        ring_clk,
@@ -43,11 +45,22 @@ module veu_ring_node (
   logic [31:0] status_data;
 
   // synchronizers
-  veu_sync core_reset_sync (
+  // The refusal must hold through a ring reset while the core is in reset, so this one is
+  // never cleared.
+  veu_sync #(
+    .CLEARED (1'b0)
+  ) core_reset_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .async_in (core_reset_hold),
     .sync_out (core_in_reset)
+  );
+
+  veu_sync core_reset_ack_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (core_reset_hold),
+    .sync_out (core_reset_ack)
   );
 
   veu_sync status_request_sync (
@@ -63,8 +76,6 @@ module veu_ring_node (
     .async_in (update_ack),
     .sync_out (update_ack_seen)
   );
-
-  assign core_reset_ack = core_in_reset;
 
   // operation decode
   assign counted = ring_in_op[1];

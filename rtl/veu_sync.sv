@@ -1,7 +1,8 @@
-// Two-flop synchronizer, cleared by the destination domain's reset
+// Two-flop synchronizer, cleared by the destination domain's reset unless CLEARED is 0
 
 module veu_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit CLEARED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,7 +13,7 @@ module veu_sync #(
   logic [WIDTH-1:0] first_stage;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (CLEARED && !rst_n) begin
       first_stage <= '0;
       sync_out <= '0;
     end else begin
