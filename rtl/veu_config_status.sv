@@ -3,7 +3,9 @@
 // ring over and over, each time sampled afresh. A core reset is held towards the ring until
 // the ring acknowledges it, and neither handshake restarts before that round has finished.
 // A reset that comes while the ring still acknowledges the previous one waits until that
-// acknowledgement has fallen, so the indication is only ever released on its own answer.
+// acknowledgement has fallen, so the indication is only ever released on its own answer. A
+// second level, high from the reset until the indication is released, is what the ring side
+// refuses on, so the wait leaves no gap in the refusal.
 
 module veu_config_status (
   input  logic        clk,
@@ -13,6 +15,7 @@ module veu_config_status (
   input  logic [7:0]  flag_set,
   output logic [4:0]  cfg_scale,
   output logic        core_reset_hold,
+  output logic        core_reset_active,
   input  logic        core_reset_ack,
   output logic        status_request,
   output logic [12:0] status_word,
@@ -79,6 +82,7 @@ module veu_config_status (
   always_ff @(posedge clk) begin
     core_reset_hold <= reset_indicate;
     reset_pending <= (~rst_n | reset_pending) & ~reset_indicate;
+    core_reset_active <= ~rst_n | reset_pending | reset_indicate;
   end
 
   assign reset_done = ~core_reset_hold & ~reset_pending & ~reset_acked;

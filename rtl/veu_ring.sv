@@ -15,6 +15,7 @@ module veu_ring (
 );
 
   logic        core_reset_hold;
+  logic        core_reset_active;
   logic        core_reset_ack;
   logic        status_request;
   logic [12:0] status_word;
@@ -24,38 +25,40 @@ module veu_ring (
   logic        update_ack;
 
   veu_ring_node node (
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .scan_en         (scan_en),
-    .ring_in_op      (ring_in_op),
-    .ring_in_data    (ring_in_data),
-    .ring_out_op     (ring_out_op),
-    .ring_out_data   (ring_out_data),
-    .core_reset_hold (core_reset_hold),
-    .core_reset_ack  (core_reset_ack),
-    .status_request  (status_request),
-    .status_word     (status_word),
-    .status_ack      (status_ack),
-    .update_request  (update_request),
-    .update_word     (update_word),
-    .update_ack      (update_ack)
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .ring_in_op        (ring_in_op),
+    .ring_in_data      (ring_in_data),
+    .ring_out_op       (ring_out_op),
+    .ring_out_data     (ring_out_data),
+    .core_reset_hold   (core_reset_hold),
+    .core_reset_active (core_reset_active),
+    .core_reset_ack    (core_reset_ack),
+    .status_request    (status_request),
+    .status_word       (status_word),
+    .status_ack        (status_ack),
+    .update_request    (update_request),
+    .update_word       (update_word),
+    .update_ack        (update_ack)
   );
 
   veu_config_status config_status (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .ring_rst_n      (ring_rst_n),
-    .flag_set        (flag_set),
-    .cfg_scale       (cfg_scale),
-    .core_reset_hold (core_reset_hold),
-    .core_reset_ack  (core_reset_ack),
-    .status_request  (status_request),
-    .status_word     (status_word),
-    .status_ack      (status_ack),
-    .update_request  (update_request),
-    .update_word     (update_word),
-    .update_ack      (update_ack)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .ring_rst_n        (ring_rst_n),
+    .flag_set          (flag_set),
+    .cfg_scale         (cfg_scale),
+    .core_reset_hold   (core_reset_hold),
+    .core_reset_active (core_reset_active),
+    .core_reset_ack    (core_reset_ack),
+    .status_request    (status_request),
+    .status_word       (status_word),
+    .status_ack        (status_ack),
+    .update_request    (update_request),
+    .update_word       (update_word),
+    .update_ack        (update_ack)
   );
 
 endmodule

@@ -3,8 +3,8 @@
 // answers one that reaches count 0. A CAPTURE returns the last status word received from the
 // core, and an UPDATE is held for the core behind a level request. Operations aimed at the
 // slice are refused within 12 ring cycles of an accepted UPDATE or of the end of a core reset.
-// The core's reset indication is sampled twice: once for the refusal, by a synchronizer that a
-// ring reset leaves running, and once for the acknowledgement, which a ring reset clears.
+// The refusal follows the core's reset level through a synchronizer that a ring reset leaves
+// running, and the core's reset indication is acknowledged through one that a ring reset clears.
 
 module veu_ring_node (
   input  logic        ring_clk,
@@ -15,6 +15,7 @@ module veu_ring_node (
   output logic [1:0]  ring_out_op,
   output logic [31:0] ring_out_data,
   input  logic        core_reset_hold,
+  input  logic        core_reset_active,
   output logic        core_reset_ack,
   input  logic        status_request,
   input  logic [12:0] status_word,
@@ -52,7 +53,7 @@ module veu_ring_node (
   ) core_reset_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .async_in (core_reset_hold),
+    .async_in (core_reset_active),
     .sync_out (core_in_reset)
   );
 

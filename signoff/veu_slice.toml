@@ -27,7 +27,7 @@ reason = "scan flops are swapped in and stitched after placement; scan_out is ti
 # Clock-domain crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.config_status.core_reset_hold", "ring.config_status.status_request", "ring.config_status.update_ack", "ring.node.core_reset_ack_sync.sync_out", "ring.node.status_ack", "ring.node.update_request"]
+from = ["ring.config_status.core_reset_hold", "ring.config_status.core_reset_active", "ring.config_status.status_request", "ring.config_status.update_ack", "ring.node.core_reset_ack_sync.sync_out", "ring.node.status_ack", "ring.node.update_request"]
 reason = "four-phase handshake levels and the held core reset, each through veu_sync"
 
 [[crossing]]
