@@ -25,6 +25,7 @@ formal:
 	! yosys -q -l $(BUILD)/reset_flags_negative.log formal/reset_flags_negative.ys >/dev/null 2>&1
 	grep -q 'model found for base case: FAIL' $(BUILD)/reset_flags_negative.log
 	sby -f -j 1 --prefix $(BUILD)/ring_survivors formal/ring_survivors.sby >$(BUILD)/ring_survivors.log
+	sby -f -j 1 --prefix $(BUILD)/ring_power_up formal/ring_power_up.sby >$(BUILD)/ring_power_up.log
 
 # Two copies of the committed abstract side by side. The negative run moves
 # ring_out_data[17] up by one M4 track (48 nm) and must fail on that pin.

@@ -47,8 +47,8 @@ module ring_capture_rule #(
   logic [1:0]  op_q = '0;
   logic [31:0] data_q = '0;
   logic        refused_q = 1'b0;
-  logic        core_reset_seen = 1'b0;
-  logic        ring_reset_seen = 1'b0;
+  logic [2:0]  start_phase = '0;
+  logic        started;
   logic        clk_rise;
   logic        ring_rise;
 
@@ -63,13 +63,19 @@ module ring_capture_rule #(
     op_q <= ring_in_op;
     data_q <= ring_in_data;
     refused_q <= refused;
-    if (clk_rise && !rst_n_q) begin
-      core_reset_seen <= 1'b1;
-    end
-    if (ring_rise && !ring_rst_n_q) begin
-      ring_reset_seen <= 1'b1;
+    if (start_phase == 3'd0 || start_phase >= 3'd4) begin
+      if (ring_rise && start_phase != 3'd6) begin
+        start_phase <= start_phase + 3'd1;
+      end
+    end else if (clk_rise) begin
+      start_phase <= start_phase + 3'd1;
     end
   end
+
+  // Synchronizers that no reset clears hold their power-up values until the core's reset
+  // indication has been raised and sampled. So both resets are held over a ring edge, three
+  // core edges after it and two more ring edges.
+  assign started = start_phase == 3'd6;
 
   // core clock edges within one ring period
   // A core edge in the same step as a ring edge counts for the period that this ring edge starts.
@@ -146,7 +152,7 @@ module ring_capture_rule #(
   // section Clocks, resets and modes), so every ring period holds at least eight core edges.
   // CLOCK_RATIO below eight only widens the environment.
   always_comb begin
-    if (!(core_reset_seen && ring_reset_seen)) begin
+    if (!started) begin
       assume (!rst_n && !ring_rst_n);
     end
     assume (!scan_en);

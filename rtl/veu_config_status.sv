@@ -30,6 +30,8 @@ module veu_config_status (
   logic       status_acked;
   logic       update_seen;
   logic       reset_pending;
+  logic [1:0] reset_age;
+  logic       reset_settled;
   logic       reset_indicate;
   logic       reset_done;
   logic       apply;
@@ -76,7 +78,19 @@ module veu_config_status (
   // reset indication
   // Raised only while the acknowledgement is low, held through the reset, and released on the
   // acknowledgement once the reset has ended. A reset meeting a high acknowledgement is pending.
-  assign reset_indicate = core_reset_hold ? (~rst_n | ~reset_acked)
+  // Neither the release nor the end of the round comes before two edges after the reset, so the
+  // uncleared synchronizers hold nothing from before it, power-up values included.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[0], 1'b1};
+    end
+  end
+
+  assign reset_settled = reset_age[1];
+
+  assign reset_indicate = core_reset_hold ? (~rst_n | ~reset_acked | ~reset_settled)
                                           : ((~rst_n | reset_pending) & ~reset_acked);
 
   always_ff @(posedge clk) begin
@@ -85,7 +99,7 @@ module veu_config_status (
     core_reset_active <= ~rst_n | reset_pending | reset_indicate;
   end
 
-  assign reset_done = ~core_reset_hold & ~reset_pending & ~reset_acked;
+  assign reset_done = reset_settled & ~core_reset_hold & ~reset_pending & ~reset_acked;
 
   // update receive
   // The acknowledgement follows the request, and a request is applied only when it rises
