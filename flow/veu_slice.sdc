@@ -74,18 +74,13 @@ set_input_delay {*}$core -min 0 $top_inputs
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 [concat $core_scan_in $scan_enable]
 
-# scan_en has 6 ns after its 4 ns input delay in shift, against the clock of
-# each chain, so it is given against ring_clk as well. The flow's own mode
+# scan_en has 6 ns after its 4 ns input delay in shift. The flow's own mode
 # runs the core cycle, so there the same 6 ns is written as a negative input
 # delay.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max [expr {$core_period - (10000 - 4000)}] $scan_enable
 } else {
   set_input_delay {*}$core -max $scan_budget $scan_enable
-}
-if {$mode eq "shift"} {
-  set_input_delay {*}$ring -max $scan_budget $scan_enable -add_delay
-  set_input_delay {*}$ring -min 0 $scan_enable -add_delay
 }
 set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
@@ -120,17 +115,17 @@ set_max_delay [expr {5000 + 1162.5}] -ignore_clock_latency -from [get_ports ring
 # The two clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# In shift, scan_en as given against one clock also reaches the other clock's
-# chain, which the bound above would hold to one core period. Its own budget,
-# the shift period, bounds that copy instead. The loads of the port net stand
-# for the port, because the timer crashes on a net as a through point.
+# In shift, scan_en, given against clk, also enables the ring chain, which
+# the bound above would hold to one core period. The shift period bounds it
+# there instead, and that crossing has no hold check, like the others. The
+# loads of the port net stand for the port, because the timer crashes on a
+# net as a through point.
 if {$mode eq "shift"} {
   set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
   if {![llength $scan_enable_loads]} {
     error "veu_slice.sdc: found no load on the scan_en net"
   }
   set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks ring_clk]
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable_loads -to [get_clocks clk]
 }
 
 # Bypass group: result chain and permute P1 registers to operand registers
