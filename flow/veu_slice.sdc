@@ -117,15 +117,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # In shift, scan_en, given against clk, also enables the ring chain, which
 # the bound above would hold to one core period. The shift period bounds it
-# there instead, and that crossing has no hold check, like the others. The
-# loads of the port net stand for the port, because the timer crashes on a
-# net as a through point.
+# there instead, and that crossing has no hold check, like the others.
 if {$mode eq "shift"} {
-  set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-  if {![llength $scan_enable_loads]} {
-    error "veu_slice.sdc: found no load on the scan_en net"
-  }
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks ring_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Bypass group: result chain and permute P1 registers to operand registers
