@@ -7,8 +7,10 @@ ordinary operation, limits, errors and mode changes, and the budgets across edge
 row below is a case that broke the plan as first written, with the fix now in the specification and
 the test or run that covers it. Rows A1 to A6 came up later, when the port behaviour was written out
 in full, row A7 in the first global route of the full slice, row A8 in the sign-off of run r21, row
-A13 in the clock tree's spread after routing (runs r27 to r30) and row A14 in the ECO's repair of clock slew (run r32).
-They were handled the same way.
+A13 in the clock tree's spread after routing (runs r27 to r30), row A14 in the ECO's repair of clock
+slew (run r32), and rows A15 to A20 in release 1.3's rework of the reset handshake between the two
+clocks and of the scan enable's timing, A18 and A19 while that rework was proved. They were handled
+the same way.
 
 ===  ==========================================  ========  ================================  ======================
 Row  Failing case                                Severity  Fix                               Covered by
@@ -170,4 +172,39 @@ A14  On r32 the spread was 31.5 ps at the tree   high      The ECO sizes up the 
      clock pin read 70.1 ps of slew, and that              drives within the slew limit,
      register became the latest by 26 ps.                  and splits a leaf only where the
                                                            largest size fails.
+A15  A ring reset comes in ring cycle N of a     high      The synchronizer that the         bench ``ring_reset``
+     long core reset, and an UPDATE follows in             refusal reads is no longer        and ``core_reset``
+     N+1. The ring reset had cleared that                  cleared by the ring reset. The    runs, fault
+     synchronizer, so the UPDATE was answered              acknowledgement to the core has   ``core_reset_sync_
+     as applied, and dropped when the                      its own synchronizer, which the   cleared``
+     synchronizer caught up. The scale read 0.             ring reset clears.
+A16  Core resets of 3, 1 and 3 cycles, 14 ns     high      The indication rises only while   bench ``core_reset``
+     apart. The core took the acknowledgement              the acknowledgement is low, and   run (the burst),
+     of the first as the answer to the second              a reset that meets a high one     fault
+     and third indication, which the ring side             waits. The core's                 ``reset_ack_any``
+     never sampled, so a CAPTURE in the 12th               acknowledgement synchronizer is
+     ring cycle after the last rise was served.            not cleared by its reset.
+A17  Ring-side flops at power-up values with     high      The core acknowledges every       ``formal/ring_power_up
+     ``update_request`` high, and a ring reset             request it sees and applies only  .sby`` at the func
+     after the core's. The acknowledgement and             one that rises after its reset    clock ratio, and its
+     the request fell together and crossed                 round has ended, whatever order   tasks on the earlier
+     apart, so the core applied a word that                the levels fall in.               RTL, which fail
+     was never sent and read scale 29.
+A18  A one-cycle core reset at power-up, with    medium    The indication is released, and   ``formal/ring_power_up
+     the core's uncleared synchronizers                    the round ends, no earlier than   .sby``
+     holding power-up values. The indication               two cycles after the reset.
+     was released on a stale acknowledgement
+     and a stale request edge was applied.
+A19  A reset that waits for the previous         medium    A separate reset level, high      bench ``core_reset``
+     acknowledgement leaves the refusal to the             from the reset until the          run (the burst)
+     guard alone, and a ring reset clears the              indication is released, is what
+     guard. An operation in the first ring                 the ring side refuses on.
+     cycle after the ring reset was served
+     while the core was in reset.
+A20  ``scan_en`` held by case analysis in both   medium    Sign-off's shift mode leaves      sign-off's slack check
+     sign-off modes, so no path from it to the             ``scan_en`` free and times its    in shift, run r40
+     scan enables and clock-gate test enables              4 ns budget on ``clk``. Its path
+     was timed at SS or FF.                                into the ring chain is a
+                                                           crossing, bounded by the shift
+                                                           period.
 ===  ==========================================  ========  ================================  ======================

@@ -132,6 +132,9 @@ Ports                                    Edge         Clock         ``func``    
 ``ring_in_*``, ``ring_out_*``            west, east   ``ring_clk``  5 ns in and out      5 ns
 =======================================  ===========  ============  ===================  ==========
 
+``scan_en`` also enables the ring chain on ``ring_clk``. In ``shift`` that path is timed as a
+crossing, within the 10 ns shift period and with no hold check.
+
 For example, at SS the core may take 640 ps from the edge at its launching register to a valid
 ``bnd_fma_valid`` at the slice pin, if that register is clocked near the slice's mean of 332.2 ps.
 Seen from the ``clk`` pin instead, the input hold arcs of the views carry the slice's own insertion,
@@ -157,7 +160,7 @@ After ``rst_n`` rises                    First cycle in which the core may use i
 Bundles and interrupt control            The third cycle with ``rst_n`` high
 DMA requests                             The fourth cycle with ``rst_n`` high, when
                                          ``dma_req_ready`` can first be 1
-Ring CAPTURE or UPDATE to the slice      16 ring cycles after ``rst_n`` rises
+Ring CAPTURE or UPDATE to the slice      18 ring cycles after ``rst_n`` rises
 =======================================  =================================================
 
 ``dma_req_ready`` is a register, so it may still read 1 in the first cycle of the internal reset. A
@@ -165,7 +168,7 @@ request accepted in that cycle is discarded and gets no response, and the DMA en
 same reset, must treat it as lost. The ring side sees a core reset within 3 ring cycles of ``rst_n``
 falling and refuses operations aimed at the slice until 12 ring cycles after it sees the reset end,
 so the ring controller should send the slice no CAPTURE or UPDATE from 3 ring cycles before
-``rst_n`` falls until 16 ring cycles after it rises. A ring reset (``ring_rst_n``) clears only the
+``rst_n`` falls until 18 ring cycles after it rises. A ring reset (``ring_rst_n``) clears only the
 ring register and its outputs. A CAPTURE is exact again 12 ring cycles after it. The exact rules,
 with an example cycle by cycle and the fate of every transfer in flight, are in the interface
 specification (Drumlin-VEU slice at its ports), section Reset.

@@ -195,6 +195,9 @@ Handler op landing after T2                       Lands normally, with the usual
                                                   same cycle. Then the re-injection lands, the
                                                   handler's result is discarded and
                                                   ``int_error`` is set.
+Handler op still in flight at the next take,      Both destination registers are undefined, and
+held with the offset of a pending re-injection    ``int_error`` may or may not be set.
+of its unit
 ================================================  ============================================
 
 For example, an FMA issued in cycle 20 writes r5 and would land at 25. ``int_take`` comes in cycle 23,
@@ -274,9 +277,9 @@ ring domain, and a refused operation does not restart it. A CAPTURE 12 or more r
 UPDATE returns status that includes the UPDATE's clears, and every flag set in the core at least 12
 ring cycles before the CAPTURE. The UPDATE's clears take effect in the core within one and a half
 ring cycles of the ring edge that accepts it, so a flag raised later stays set, even while the UPDATE
-is still crossing back to the ring. Converts issued 12 ring cycles or more after an UPDATE use its scale,
-and converts issued earlier may use either the old or the new scale. Operations that do not target
-the slice are never refused.
+is still crossing back to the ring. Converts issued before the ring edge that accepts an UPDATE use the old
+scale, those issued 12 ring cycles or more after it use the new one, and those in between may use
+either. Operations that do not target the slice are never refused.
 
 Configuration and status
 ========================
@@ -299,7 +302,8 @@ Bit  Status flag          Set by
 4    ``saturation``       A conversion that saturates
 5    ``write_collision``  A tie of landings on one register
 6    ``bank_conflict``    A load and a store of one bundle in one bank
-7    ``int_error``        A broken interrupt guarantee
+7    ``int_error``        An ignored ``int_take`` or ``int_return``, or a handler result discarded
+                          for a re-injection
 8    ``ring_overrun``     A refused ring operation (kept in the ring domain)
 ===  ===================  ==========================================================
 
@@ -350,39 +354,58 @@ Cycle  ``rst_n``  Internal  At the ports
 26     1          1         ``dma_req_ready`` can be 1 again.
 =====  =========  ========  =================================================================
 
-The core tells the ring side of a reset by a reset indication, which rises at the end of R and
-crosses to the ring clock through a two-flop synchronizer. From the moment ``rst_n`` falls it takes
-at most three ``clk`` periods until the end of R and one more for the crossing, 4.65 ns in all and
-so less than a ring cycle. The synchronizer's first flop therefore takes the indication at the end
-of the ring cycle after the one in which ``rst_n`` falls at the latest, and its second flop at the
-end of the ring cycle after that. Counting from the ring cycle in which ``rst_n`` falls, a CAPTURE
-that targets the slice in that ring cycle or in the next two is either served or refused, and an
-UPDATE is either refused or forwarded as SHIFT with its data but never applied (``ring_overrun`` is
-then not set). From the third ring cycle after it, such operations are refused while the ring side
-sees the core in reset and for 12 ring cycles after it sees the reset end, counted as the UPDATE
-guard is. An UPDATE is also refused while the previous UPDATE is still crossing to the core, which
-cannot happen at the specified clocks because the crossing ends within the guard.
+The core tells the ring side of a reset by a reset level, which rises at the end of R and crosses
+to the ring clock through a two-flop synchronizer. The ring cycle in which ``rst_n`` falls or rises
+is the one in which the pin changes. From the moment ``rst_n`` falls it takes at most three ``clk``
+periods until the end of R and one more for the crossing, 4.65 ns in all and so less than a ring
+cycle. The synchronizer's first flop therefore takes the level at the end of the ring cycle after
+the one in which ``rst_n`` falls at the latest, and its second flop at the end of the ring cycle
+after that. Counting from the ring cycle in which ``rst_n`` falls, a CAPTURE that targets the slice
+in that ring cycle or in the next two is either served or refused, and an UPDATE is either refused
+or forwarded as SHIFT with its data but never applied (``ring_overrun`` is then not set). From the
+third ring cycle after it, such operations are refused while the ring side sees the core in reset
+and for 12 ring cycles after it sees the reset end, counted as the UPDATE guard is, so at least
+through the 12th ring cycle after the one in which ``rst_n`` rises. An UPDATE is also refused while
+the previous UPDATE is still crossing to the core, which cannot happen at the specified clocks
+because the crossing ends within the guard.
 
-The core holds its reset indication until the ring side acknowledges it, so even a one-cycle reset
-is seen, and an UPDATE in flight is never applied after the reset. After a long reset the indication
-falls at most three ``clk`` periods after ``rst_n`` rises and reaches the ring side within 4.65 ns,
-so operations are served again from the 14th ring cycle after the one in which ``rst_n`` rises.
-After a short reset the indication falls only when the acknowledgement has come back. The ring side
-sees the reset by the third ring cycle after the one in which ``rst_n`` falls, and the
-acknowledgement's way back through the core's synchronizer and the indication's way out take at
-most five ``clk`` periods (5.8 ns), so operations are served again from the 16th ring cycle after
-the one in which ``rst_n`` falls. The two cycles of the reset pipeline are part of the 4.65 ns and
-do not move any of these ring cycles. Tests therefore send no CAPTURE or UPDATE to the slice from 3
-ring cycles before ``rst_n`` falls until 16 ring cycles after it rises, except to check the refusal.
+The core also raises a reset indication, which the ring side acknowledges, and the reset level stays
+high until the indication has been acknowledged and released. So even a one-cycle reset is seen, and
+an UPDATE in flight is never applied after the reset. The indication rises only while the
+acknowledgement of the previous one is low. A reset that begins while it is still high keeps the
+reset level high and waits for it to fall, so every reset of a burst is seen and each indication is
+released only on its own acknowledgement. The core applies an UPDATE only when its request rises
+after the indication has been released and its acknowledgement has fallen, so a request that is high
+at that moment, left from before the reset or from power-up, is never applied. So after power-up,
+whatever the order of the two resets, only an accepted UPDATE changes ``scale`` or clears a flag.
+
+After a long reset the indication is released two ``clk`` cycles after the reset ends, so that the
+core's synchronizers hold nothing from before the reset. The level then falls at most five ``clk``
+periods after ``rst_n`` rises and reaches the ring side one period later (6.98 ns), so operations are
+served again from the 14th ring cycle after the one in which ``rst_n`` rises. After a short reset
+the level falls only when the acknowledgement has come back. The ring side sees the indication by
+the third ring cycle after the one in which ``rst_n`` falls, and the acknowledgement's way back
+through the core's synchronizer and the level's way out take at most five ``clk`` periods (5.8 ns),
+so operations are served again from the 16th ring cycle after the one in which ``rst_n`` falls. A
+reset that waits for the previous acknowledgement adds two ring cycles, so operations are then
+served again from the 18th. A ring reset clears the acknowledgement, so after a ring reset that
+comes before the indication is released, operations are served again from the 16th ring cycle after
+the last ring cycle with ``ring_rst_n`` low. The latest of these applies. A CAPTURE served after
+this refusal shows no flag raised before the reset. The two cycles of the reset pipeline are part of
+these figures and do not move any of the ring cycles. Tests therefore send no CAPTURE or UPDATE to
+the slice from 3 ring cycles before ``rst_n`` falls until 18 ring cycles after it rises, except to
+check the refusal.
 
 A ring reset (``ring_rst_n`` low) clears the ring register and outputs to NOP and 0, and clears
 ``ring_overrun`` and the guard. Ring operations are ignored while it is low. The configuration, the
 flags and all core-domain traffic are unaffected. An UPDATE whose guard had not ended is applied
-whole or not at all. An operation in the first ring cycle after the reset is served, and a CAPTURE is
-exact again 12 ring cycles after the reset ends, when the core has sent its status again. A CAPTURE
-in the first ring cycle after the reset returns the status word 0, because the ring side's copy is
-cleared and the core's status takes at least two ring edges to cross. Between then and the 12th
-ring cycle a CAPTURE may return zeros or the status that has arrived.
+whole or not at all. An operation in the first ring cycle after the reset is served, or refused if
+the core domain is in reset, and a CAPTURE is exact again 12 ring cycles after the reset ends, when
+the core has sent its status again. A CAPTURE in the first ring cycle after the reset returns the
+status word 0, because the ring side's copy is cleared and the core's status takes at least two ring
+edges to cross. Between then and the 12th ring cycle a CAPTURE may return zeros or the status that
+has arrived. ``ring_clk`` may stop between edges while ``clk`` runs. The core domain is not affected,
+and a ring reset must follow the restart before ring operations are sent.
 
 Arithmetic
 ==========
@@ -468,5 +491,5 @@ NaN (exponent all ones, fraction nonzero, bit 9 clear). Fixed to FP32 raises no 
 
 .. note::
 
-   This NaN result of FP32 to fixed is that of release 1.2. Release 1.1 (commit b901a37) gives 0
-   with invalid for every such NaN.
+   This NaN result of FP32 to fixed is that of releases 1.2 and 1.3. Release 1.1 (commit b901a37)
+   gives 0 with invalid for every such NaN.

@@ -178,8 +178,8 @@ in ``veu_config_status``, and the ring register in ``veu_ring_node``. They cross
 four-phase level handshakes through two-flop synchronizers behind the wrapper ``veu_sync``. The core
 sends its status word over and over, each time sampled afresh, and the ring side answers CAPTURE from
 its last copy. An UPDATE is held behind a level request until the core acknowledges it, and the core
-applies it whole in one cycle. Both sides reset to idle, so a reset can withdraw a request but never
-create one. The ring cannot stall, so the ring side refuses operations that target the slice for 12
+applies it whole in one cycle, and only on a request that rises after the core's own reset round
+has ended. Both sides reset to idle, so a reset can withdraw a request but never create one. The ring cannot stall, so the ring side refuses operations that target the slice for 12
 ring cycles after an accepted UPDATE, which is longer than the handshake round trip, and records the
 refusal in ``ring_overrun``.
 
@@ -201,7 +201,9 @@ Name            Kind    Notes
 Timing holds at SS (0.63 V, 100 C) with OCV and at FF. The only timing exceptions are on the
 crossings between ``clk`` and ``ring_clk``. Every crossing passes a synchronizer or is held stable by a
 handshake, so each direction keeps a maximum delay of one core period, counted without clock latency,
-and has no hold check, since the two clocks have no phase relation.
+and has no hold check, since the two clocks have no phase relation. In ``shift`` sign-off leaves
+``scan_en`` free and times its 4 ns budget against ``clk``. Its path into the ring chain, on
+``ring_clk``, is a crossing too, bounded by the 10 ns shift period and with no hold check.
 
 Resets are synchronous because the ASAP7 scan flops have no asynchronous reset. Each domain's reset
 reaches the other through a synchronizer.
@@ -221,7 +223,14 @@ and scale return to zero and the DMA queue is emptied. The SRAM contents are kep
 passing words, but the ring side refuses every operation that targets the slice while it sees the
 core in reset and for 12 ring cycles after, so an UPDATE in flight is never applied after the reset.
 The core holds its reset indication until the ring side acknowledges it, so even a one-cycle reset
-is seen.
+is seen. The indication rises only while the acknowledgement of the previous one is low, so that an
+acknowledgement always answers the indication it meets. A reset that comes earlier waits, and a
+separate reset level, high from the reset until the indication is released, is what the ring side
+refuses on, so the wait leaves no gap in the refusal. The ring side samples that level through a
+synchronizer that its own reset leaves running, and acknowledges through one that its reset clears.
+The core's synchronizers for the acknowledgement and the UPDATE request are not cleared by its reset
+either, and the indication is released no earlier than two cycles after the reset, so that neither
+holds a value from before the reset or from power-up when the core decides on it.
 
 A ring reset (``ring_rst_n`` low) clears the ring register, its outputs, ``ring_overrun`` and the
 refusal guard. The core domain is not affected. Bundles, DMA and permute traffic go on, and the
