@@ -1090,6 +1090,7 @@ module veu_slice_tb;
   // Core driver: inputs 1/4 period after the rising edge, checks 4/5 into the cycle
   initial begin : core_driver
     bundle_t b;
+    reset_span_t span;
     wait (period > 0.0);
     b = '0;
     b.rst_n = 1'b0;
@@ -1116,8 +1117,11 @@ module veu_slice_tb;
           b.rst_n = 1'b0;
           reset_left--;
         end
-        if (!b.rst_n && rst_n)
-          reset_spans.push_back('{fall: $realtime, rise: -1.0});
+        if (!b.rst_n && rst_n) begin
+          span.fall = $realtime;
+          span.rise = -1.0;
+          reset_spans.push_back(span);
+        end
         else if (b.rst_n && !rst_n && reset_spans.size() > 0)
           reset_spans[reset_spans.size() - 1].rise = $realtime;
         apply(b);
@@ -1219,6 +1223,8 @@ module veu_slice_tb;
   bit overrun = 0;
   bit overrun_known = 1;
   int last_update_edge = -1000;
+  // last ring cycle with ring_rst_n low, of every ring reset
+  int ring_reset_edges[$];
   int sample_edge = 0;
   real sample_time = 0.0;
   real ring_ready_at = -1.0;
@@ -1413,6 +1419,7 @@ module veu_slice_tb;
       end
 
       if (job_kind == JOB_RESET) begin
+        ring_reset_edges.push_back(sample_edge);
         ring_rst_n = 1'b1;
         overrun = 0;
         overrun_known = 1;
@@ -1517,8 +1524,9 @@ module veu_slice_tb;
 
   // Ring cycles of the refusal around the core resets from reset_spans[first] on. A CAPTURE or
   // UPDATE aimed at the slice is refused from the third ring cycle after the first fall through
-  // the 12th after the last rise, and served again by ready_edge at the latest. An end that
-  // depends on a reset still to come or in progress is left open.
+  // the 12th after the last rise, and served again by ready_edge at the latest, which a ring
+  // reset during the refusal can move. An end that depends on a reset still to come or in
+  // progress is left open.
   task automatic reset_window(input int first, output int first_seen, output int last_refused,
                               output int ready_edge);
     int fall_edge;
@@ -1549,6 +1557,13 @@ module veu_slice_tb;
       if (bound > ready_edge)
         ready_edge = bound;
     end
+
+    // A ring reset clears the acknowledgement, so one that comes before the indication is
+    // released delays the release. We take every ring reset from the first fall on as such.
+    foreach (ring_reset_edges[i])
+      if (ring_reset_edges[i] >= ring_edge_after(reset_spans[first].fall) && ring_reset_edges[i] < ready_edge
+          && ring_reset_edges[i] + 16 > ready_edge)
+        ready_edge = ring_reset_edges[i] + 16;
   endtask
 
   // Time from t to the next ring edge
@@ -1560,8 +1575,10 @@ module veu_slice_tb;
   // from reset_spans[first] on. Before the refusal window it may be served, with the status held
   // from before the resets. With to_service the CAPTUREs go on after the window until one is
   // served, by ready_edge at the latest. ring_overrun is set beforehand, so that no answer is
-  // all zeros like a refusal.
-  task automatic captures_through_resets(input int first, input logic [31:0] held, input bit to_service);
+  // all zeros like a refusal. With quiet, NOPs stand in for every CAPTURE before ready_edge, so
+  // that the CAPTURE there shows ring_overrun as the refusals before the call left it.
+  task automatic captures_through_resets(input int first, input logic [31:0] held, input bit to_service,
+                                         input bit quiet);
     int first_seen;
     int last_refused;
     int ready_edge;
@@ -1579,13 +1596,10 @@ module veu_slice_tb;
       if (!to_service && next_edge > last_refused)
         break;
 
-      if (next_edge >= first_seen && next_edge <= last_refused)
+      if (next_edge >= first_seen && next_edge <= last_refused && !quiet)
         ring_target(RING_CAPTURE, {8'h0, 24'($urandom)}, RING_REFUSED, out_data);
-      else if (next_edge >= ready_edge) begin
-        ring_capture(RING_AUTO);
-        served_edge = next_edge;
-        break;
-      end
+      else if (quiet && next_edge < ready_edge)
+        ring_idle(1);
       else begin
         ring_step(RING_CAPTURE, {8'h0, 24'($urandom)}, out_op, out_data);
         checks++;
@@ -1600,6 +1614,11 @@ module veu_slice_tb;
         else if (out_data !== 32'h0) begin
           check_status(out_data, sample_time, "first CAPTURE served after the core reset");
           served_edge = next_edge;
+          break;
+        end
+        else if (next_edge >= ready_edge) begin
+          fail($sformatf("ring edge %0d CAPTURE after the core reset: expected a status word with ring_overrun 1 by now, actual 1/00000000",
+                         sample_edge));
           break;
         end
       end
@@ -1649,10 +1668,12 @@ module veu_slice_tb;
       bench_error("core reset window too short for the refusal checks");
   endtask
 
-  // Ring reset in ring cycle N inside a long core reset that began in N-6, with an UPDATE in
-  // each of N+1 to N+3. The ring reset must not end the refusal, so all three are refused, and
-  // the scale reads 0 once the slice serves again.
-  task automatic ring_reset_in_core_reset();
+  // Ring reset in ring cycle N inside a long core reset that began in N-6, and an UPDATE to
+  // scale 21 in N+1 to N+3, in the one given by update_after or in all three. The ring reset
+  // must not end the refusal, so each UPDATE is refused and sets ring_overrun, and the scale
+  // reads 0 once the slice serves again. Alone, the UPDATE is followed by NOPs up to that
+  // CAPTURE, so that ring_overrun there is its own.
+  task automatic ring_reset_in_core_reset(input int update_after);
     int first;
     int reset_edge;
     logic [31:0] out_data;
@@ -1664,15 +1685,20 @@ module veu_slice_tb;
     if (ring_edge_after(reset_spans[first].fall) != reset_edge - 6)
       bench_error("core reset of the ring reset check fell outside its ring cycle");
     ring_reset(1);
-    repeat (3)
-      ring_target(RING_UPDATE, 32'h0015_4000, RING_REFUSED, out_data);
-    captures_through_resets(first, 32'h0, 1);
+
+    for (int after = 1; after <= 3; after++)
+      if (update_after == 0 || update_after == after)
+        ring_target(RING_UPDATE, 32'h0015_4000, RING_REFUSED, out_data);
+      else
+        ring_idle(1);
+    captures_through_resets(first, 32'h0, 1, update_after != 0);
   endtask
 
-  // One-cycle core reset sampled by the clk edge given by position in ring cycle F, a ring
-  // reset in F+1 and an UPDATE to scale 21 in F+3, which must be refused and never applied.
-  // The scale is 3 before and must read 0 afterwards.
-  task automatic short_reset_then_ring_reset(input int position, output bit placed);
+  // One-cycle core reset sampled by the first clk edge at least position * 1.25 ns into ring
+  // cycle F, a ring reset in F+1 and an UPDATE to scale 21 in F+3, which must be refused and
+  // never applied. The slice must serve again by the 16th ring cycle after the ring reset. The
+  // scale is 3 before and must read 0 afterwards.
+  task automatic short_reset_then_ring_reset(input int position);
     int first;
     int reset_edge;
     real edge_before;
@@ -1682,23 +1708,28 @@ module veu_slice_tb;
     ring_pass(11);
     ring_capture(RING_AUTO);
 
-    // the position-th clk edge after ring edge F-1, if it is still in F
+    // clk edge that samples rst_n, in ring cycle F
     first = reset_spans.size();
     ring_sync();
     reset_edge = ring_edge_after($realtime) + 1;
     edge_before = RING_FIRST_EDGE + (reset_edge - 2) * RING_PERIOD;
-    sample_edge_at = clock_edge + period * ($floor((edge_before - clock_edge) / period) + 1 + position);
-    placed = ring_edge_after(sample_edge_at) == reset_edge;
-    if (!placed)
-      return;
+    sample_edge_at = clock_edge + period * ($floor((edge_before + position * 1.25 - clock_edge) / period) + 1);
+    if (ring_edge_after(sample_edge_at) != reset_edge)
+      bench_error("one-cycle core reset sampled outside its ring cycle");
     reset_at = sample_edge_at - period;
     reset_wave.push_back(1'b0);
 
     ring_idle(2);
+    if (reset_spans[first].fall < sample_edge_at - 0.75 * period - 0.002
+        || reset_spans[first].fall > sample_edge_at - 0.75 * period + 0.002)
+      bench_error($sformatf("one-cycle core reset fell at %0.3f ns, planned for %0.3f ns", reset_spans[first].fall,
+                            sample_edge_at - 0.75 * period));
+    $display("%s: one-cycle core reset sampled %0.3f ns into ring cycle %0d", run_name, sample_edge_at - edge_before,
+             reset_edge);
     ring_reset(1);
     ring_idle(1);
     ring_target(RING_UPDATE, 32'h0015_4000, RING_REFUSED, out_data);
-    captures_through_resets(first, 32'h0, 0);
+    captures_through_resets(first, 32'h0, 1, 0);
     ring_sync();
     ring_pass(reset_edge + 32 - ring_edge_after($realtime));
     ring_capture(RING_AUTO);
@@ -1713,6 +1744,8 @@ module veu_slice_tb;
     int first;
     int next_edge;
     real fall_at;
+    real error;
+    real best;
     logic [31:0] held;
 
     // state for the resets to clear
@@ -1730,8 +1763,18 @@ module veu_slice_tb;
     next_edge = ring_edge_after($realtime);
     fall_at = clock_edge + 2.25 * period;
     if (lead >= 0.0) begin
-      while (ring_lead(fall_at) < lead - 0.003 || ring_lead(fall_at) > lead + 0.003)
-        fall_at += period;
+      // the phases of clk and ring_clk repeat every 800 clk cycles, on a 12.5 ps grid
+      best = 1.0e9;
+      for (int k = 0; k < 800; k++) begin
+        error = ring_lead(clock_edge + (2.25 + k) * period) - lead;
+        error = error < 0.0 ? -error : error;
+        if (error < best - 0.0001) begin
+          best = error;
+          fall_at = clock_edge + (2.25 + k) * period;
+        end
+      end
+      if (best > 0.007)
+        bench_error($sformatf("no drive of rst_n within 7 ps of %0.3f ns before a ring edge", lead));
     end
     else
       fall_at += $urandom_range(8, 0) * period;
@@ -1745,7 +1788,7 @@ module veu_slice_tb;
     end
 
     ring_pass(ring_edge_after(fall_at) - next_edge);
-    captures_through_resets(first, held, 1);
+    captures_through_resets(first, held, 1, 0);
     if (reset_spans[first].fall < fall_at - 0.002 || reset_spans[first].fall > fall_at + 0.002)
       bench_error($sformatf("core reset burst fell at %0.3f ns, planned for %0.3f ns", reset_spans[first].fall,
                             fall_at));
@@ -1914,10 +1957,18 @@ module veu_slice_tb;
                      first_op, first_data));
     ring_pass(12);
     ring_capture(RING_AUTO);
+
+    // ring reset while the core is in reset
+    for (int after = 0; after <= 3; after++)
+      ring_reset_in_core_reset(after);
+    for (int position = 0; position < 8; position++)
+      short_reset_then_ring_reset(position);
     finish_run();
   endtask
 
   task automatic run_core_reset();
+    int lengths[$];
+    int gaps[$];
     watchdog_ns = 30000.0;
     start_up();
     ring_pass(10);
@@ -1965,6 +2016,26 @@ module veu_slice_tb;
     ring_update(0, 8'h00, 1, RING_AUTO);
     ring_pass(11);
     ring_capture(RING_AUTO);
+
+    // Three short resets, the second and third while the ring side still acknowledges the one
+    // before, placed twice. First, the clk edges that sample rst_n stand as if rst_n changed on
+    // a clk edge 4.130 ns before a ring edge. The bench drives rst_n a quarter period after the
+    // clk edge, so it falls 3.839 ns before. Second, rst_n itself falls 4.130 ns before.
+    lengths = {3, 1, 3};
+    gaps = {12, 11};
+    core_reset_burst(lengths, gaps, 4.130 - period / 4.0, 9);
+    core_reset_burst(lengths, gaps, 4.130, 9);
+
+    // random bursts of one- to three-cycle resets 5 to 25 ns apart
+    for (int burst = 0; burst < 8; burst++) begin
+      lengths = {};
+      gaps = {};
+      repeat ($urandom_range(4, 2))
+        lengths.push_back($urandom_range(3, 1));
+      repeat (lengths.size() - 1)
+        gaps.push_back($urandom_range(21, 5));
+      core_reset_burst(lengths, gaps, -1.0, $urandom_range(31, 1));
+    end
     finish_run();
   endtask
 
