@@ -90,3 +90,11 @@ fails = "bench:run/case=units"
 [[fault]]
 patch = "tests/faults/nan_fixed_lane1_reverted.patch"
 fails = "bench:run/case=exact"
+
+[[fault]]
+patch = "tests/faults/core_reset_sync_cleared.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/reset_ack_any.patch"
+fails = "bench:run/test=core_reset"
