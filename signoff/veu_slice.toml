@@ -98,3 +98,7 @@ fails = "bench:run/test=ring_reset"
 [[fault]]
 patch = "tests/faults/reset_ack_any.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/reset_pending_lost.patch"
+fails = "bench:run/test=core_reset"

@@ -2026,6 +2026,14 @@ module veu_slice_tb;
     core_reset_burst(lengths, gaps, 4.130 - period / 4.0, 9);
     core_reset_burst(lengths, gaps, 4.130, 9);
 
+    // A one-cycle reset 16 to 46 clk cycles after another, which reaches the core after it has
+    // released the first indication and before the acknowledgement has fallen, so it must wait
+    for (int gap = 16; gap <= 46; gap += 5) begin
+      lengths = {1, 1};
+      gaps = {gap};
+      core_reset_burst(lengths, gaps, -1.0, $urandom_range(31, 1));
+    end
+
     // random bursts of one- to three-cycle resets 5 to 25 ns apart
     for (int burst = 0; burst < 8; burst++) begin
       lengths = {};
