@@ -246,24 +246,32 @@ the hold buffers of global route and the ECO (r21 missed by 19.6 ps at the write
 Releases
 ========
 
-Release 1.1 is commit b901a37, signed off by run r34. Release 1.2 is a functional ECO of the convert
-unit on 1.1's final database (run r35), signed off at commit cc08be0 by run r37, which changes the
-result of FP32 to fixed point (convert op 00) for a NaN input. Run r38 rebuilt both releases again
-and passed the release bars of ``signoff`` on each. Its views are in ``views/eco``. Its abstract is 1.1's, line for line apart
-from the comment that names the database, so a floorplan built on 1.1 takes 1.2 unchanged. Its
-Liberty views differ from 1.1's in the timing figures only.
+Release 1.3 is a new layout of the RTL, run r40, which carries both changes since 1.1. It is not an
+ECO, so its abstract and Liberty views are new, though the floorplan, pins and outline are those of
+1.1. A floorplan built on an earlier release must take the new abstract.
 
 =======  ===================================================================
-Release  Convert op 00 of a NaN
+Release  Change against the one before
 =======  ===================================================================
-1.1      0 with invalid
-1.2      -32768 (0x8000) with invalid, for quiet and signaling NaNs of
-         either sign, at every scale and in both lanes
+1.1      Commit b901a37, signed off by run r34
+1.2      Convert op 00 of a NaN gives -32768 (0x8000) with invalid, for
+         quiet and signaling NaNs of either sign, at every scale and in
+         both lanes, where 1.1 gives 0 with invalid. A functional ECO on
+         1.1's database (run r35), signed off at commit cc08be0 by run r37
+1.3      The reset handshake between ``clk`` and ``ring_clk``. Every core
+         reset is refused at least through the 12th ring cycle after
+         ``rst_n`` rises, also when a ring reset comes during it or the
+         resets come in a burst, and no reset or power-up order applies
+         an UPDATE that was never sent. ``scan_en`` is timed in
+         ``shift``
 =======  ===================================================================
 
-The reference model in ``model/`` gives the 1.1 result. The 1.2 model, cases and RTL are the
-patched copy that ``make eco-source`` writes in ``build/eco/src``. The interface specification
-gives the 1.2 result, with the 1.1 result in a note, in its section Arithmetic.
+The service cycles after a core reset are those of the table in section Reset, except that a
+reset that begins while the ring side still acknowledges the previous one is served again from the
+18th ring cycle after ``rst_n`` falls, and one that a ring reset meets from the 16th ring cycle
+after the ring reset. The interface specification gives the rules, section Reset. The 1.2 ECO's
+script and patch stay in ``eco/`` with ``signoff/veu_slice_eco.toml``, for the 1.2 build at commit
+a6785e3, and the new layout does not use them.
 
 Reference model
 ===============

@@ -680,7 +680,13 @@ case replay ``reset``                             Core reset with ops in flight,
 the ring run                                      Counts, CAPTURE and UPDATE, the scale under
                                                   traffic and the refusal guard.
 ``ring_reset``, ``core_reset``                    Each reset alone in mid-traffic, with an access in
-                                                  the first cycle after it ends.
+                                                  the first cycle after it ends. A ring reset inside
+                                                  a long core reset with an UPDATE in each of the
+                                                  three ring cycles after it, a one-cycle core reset
+                                                  followed by a ring reset and an UPDATE, and bursts
+                                                  of short core resets with a CAPTURE in every ring
+                                                  cycle, refused through the 12th ring cycle after
+                                                  the last rise.
 ================================================  ==================================================
 
 Every run starts with both resets and sends a CAPTURE in each of the first three ring cycles after
@@ -691,7 +697,9 @@ The case replay ``reset`` with ``ring_reset`` and ``core_reset`` make up the res
 the bench on the RTL and on the netlists, with coverage and mutants, through the installed
 ``signoff`` command, configured in ``signoff/`` against the limits in
 ``signoff/veu_slice.limits.toml``. Our own scripts add a scan shift simulation through every chain, a
-short four-state simulation in which no control output is unknown after reset, and the floorplan
+short four-state simulation in which no control output is unknown after reset, the proofs in
+``formal/`` (among them ``ring_power_up.sby``, in which the two halves of the ring handshake meet
+through crossings of free delay from an arbitrary power-up state), and the floorplan
 check ``scripts/check_floorplan``, which holds the placed design to the utilization, keep-outs, pin
 sides, macro orientation, chains and routing layers above. CI runs the lock, design and bench checks,
 the flow through global placement, the early sign-off check and the floorplan check on every landing.
