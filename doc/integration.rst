@@ -8,12 +8,10 @@ abutted, to make its 512-bit vectors. Dispatch reaches every slice from the top 
 and the permute unit from the bottom edge. The only signals that pass between slices are those of
 the configuration ring.
 
-Every figure below comes from the final database of run r33 (after its ECO) unless it names another
-source, and the open items at the end are those that stand after that run's sign-off. Run r34
-rebuilt every stage from one clean checkout of commit b901a37 and gave the same final database
-figures, byte-identical views and a passing sign-off.
-``make handoff`` writes the views and the clock and SRAM figures again from whatever final database
-is in place, so the final database will renew them.
+Every figure below comes from the final database of run r40 (release 1.3, after its ECO) unless it
+names another source, and the open items at the end are those that stand after that run's
+sign-off. ``make handoff`` writes the views and the clock and SRAM figures again from whatever final
+database is in place, so the final database will renew them.
 
 Hand-off views
 ==============
@@ -80,10 +78,10 @@ ring cycles from slice 0's inputs to slice 7's outputs. A CAPTURE or UPDATE carr
 in ``data[31:24]`` that every slice decrements, so slice k is reached with count k.
 
 The ring paths between neighbours are timed by the core's STA with the Liberty views. With
-``ring_clk`` at both pins at the same time, the FF view of r33 leaves at least 114.7 ps of hold
+``ring_clk`` at both pins at the same time, the FF view of r40 leaves at least 110.6 ps of hold
 margin across the abutment. That is the smallest clock to ``ring_out_data`` at the view's smallest
-load over all its input slews (139.5 ps, bit 2), less the largest hold constraint of the same
-``ring_in_data`` bit (24.8 ps). The core's tree may therefore clock a slice's ring up to about that
+load over all its input slews (139.3 ps, bit 28), less the largest hold constraint of the same
+``ring_in_data`` bit (28.7 ps). The core's tree may therefore clock a slice's ring up to about that
 much later than its western neighbour's.
 
 Clocks and insertion delay
@@ -91,7 +89,7 @@ Clocks and insertion delay
 
 ``clk`` runs at 1162.5 ps and ``ring_clk`` at 10 ns, asynchronous to each other, both entering at
 the top edge. The table gives the delay from an ideal edge at each clock pin to the slice's
-registers, from the views sessions of ``make handoff`` on the r33 database
+registers, from the views sessions of ``make handoff`` on the r40 database
 (``build/flow/reports/9_views_CORNER.txt``). The mean is the arrival that the port budgets count
 from, and the earliest and latest registers are taken without the 5% derates. They equal the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` values of the rising edge in the Liberty
@@ -101,9 +99,9 @@ views.
 Corner  ``clk``     ``clk`` earliest to latest  ``ring_clk``     ``ring_clk`` earliest to
         mean (ps)   register (ps)               mean (ps)        latest register (ps)
 ======  ==========  ==========================  ===============  ==========================
-SS      332.2       312.4 to 355.4              103.6            94.8 to 115.8
-TT      253.5       237.0 to 274.1              78.6             72.6 to 85.8
-FF      208.7       193.3 to 228.8              64.5             60.2 to 69.0
+SS      327.4       308.2 to 350.3              107.4            101.0 to 112.3
+TT      249.9       233.5 to 269.5              80.7             74.9 to 85.3
+FF      205.8       189.8 to 224.4              65.9             60.2 to 70.3
 ======  ==========  ==========================  ===============  ==========================
 
 Sign-off times the pin through the SDC's ``BUFx4_ASAP7_75t_R`` driver, which adds that buffer's own
@@ -136,10 +134,10 @@ Ports                                    Edge         Clock         ``func``    
 crossing, within the 10 ns shift period and with no hold check.
 
 For example, at SS the core may take 640 ps from the edge at its launching register to a valid
-``bnd_fma_valid`` at the slice pin, if that register is clocked near the slice's mean of 332.2 ps.
+``bnd_fma_valid`` at the slice pin, if that register is clocked near the slice's mean of 327.4 ps.
 Seen from the ``clk`` pin instead, the input hold arcs of the views carry the slice's own insertion,
-so inputs on ``clk`` must stay stable 145 to 224 ps after the edge at the pin at SS and 124 to 152
-ps at FF.
+so inputs on ``clk`` must stay stable 81 to 217 ps after the edge at the pin at SS and 96 to 152 ps
+at FF (r40's views).
 
 Reset
 =====
@@ -214,7 +212,7 @@ wide from y = 2.151 to 273.249 um. The ``VSS`` straps start at x = 3.74, 19.94, 
 and the ``VDD`` straps 2 um to the east of each. Because the abstract obstructs M1 to M9 over the
 whole outline, the core's grid has to reach these straps from above, through V9.
 
-The r33 sign-off found a static drop of 0.73% on ``VDD`` and 0.78% on ``VSS`` with ideal supplies
+The r40 sign-off found a static drop of 0.79% on ``VDD`` and 0.78% on ``VSS`` with ideal supplies
 on the four pins of each net, on the workload case at TT (35.0 mW in all). The specification's
 limit of 3% per rail covers the slice and the core together, since their drops add, so the core's
 grid has about 2% left between its bumps and these pins.
@@ -228,16 +226,16 @@ specification derives in its section Sizes and margins. Every figure in this sec
 view and is an estimate.
 
 The table gives the SRAM's derates in the SDC and what the views sessions of ``make handoff``
-measured on the r33 database. The slacks are the worst of the read path from the SRAMs to the load
+measured on the r40 database. The slacks are the worst of the read path from the SRAMs to the load
 chain and of setup and hold at the SRAM inputs.
 
 ======  =====  =====  ===============  ==========  ============  ============
 Corner  Late   Early  Clock to         Read path   Input setup   Input hold
                       ``rd_out`` (ps)  slack (ps)  slack (ps)    slack (ps)
 ======  =====  =====  ===============  ==========  ============  ============
-SS      1.45   0.90   316.1            +453.7      +433.0        +95.2
-TT      1.10   0.90   239.8            +624.3      +628.9        +47.7
-FF      1.10   0.70   239.8            +678.1      +744.4        +19.6
+SS      1.45   0.90   316.1            +448.4      +416.5        +83.0
+TT      1.10   0.90   239.8            +627.2      +617.7        +38.3
+FF      1.10   0.70   239.8            +682.8      +734.2        +9.5
 ======  =====  =====  ===============  ==========  ============  ============
 
 The SRAM paths stay inside the slice. The least hold slack at FF is at a write data input, after
@@ -318,12 +316,12 @@ generator again and found the committed cases unchanged.
 Open items
 ==========
 
-Every sign-off check of runs r33 and r34 passes, and the ``clk`` spread at SS is 44.9 ps (321.3 to 366.2 ps)
+Every sign-off check of run r40 passes, and the ``clk`` spread at SS is 43.9 ps (317.2 to 361.1 ps)
 against the specification's 60 ps, as measured by ``scripts/measure_targets``. One item stays open
 for the core.
 
 =============================  ===================================================================
-Item                           Figure on r33
+Item                           Figure on r40
 =============================  ===================================================================
 SRAM timing                    Every SRAM figure above rests on the typical-only view and is an
                                estimate.

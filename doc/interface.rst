@@ -381,10 +381,10 @@ whatever the order of the two resets, only an accepted UPDATE changes ``scale`` 
 
 After a long reset the indication is released two ``clk`` cycles after the reset ends, so that the
 core's synchronizers hold nothing from before the reset. The level then falls at most five ``clk``
-periods after ``rst_n`` rises and reaches the ring side one period later (6.98 ns), so operations are
-served again from the 14th ring cycle after the one in which ``rst_n`` rises. After a short reset
-the level falls only when the acknowledgement has come back. The ring side sees the indication by
-the third ring cycle after the one in which ``rst_n`` falls, and the acknowledgement's way back
+periods after ``rst_n`` rises and reaches the ring side one period later (6.98 ns), so operations
+are served again from the 14th ring cycle after the one in which ``rst_n`` rises. After a short
+reset the level falls only when the acknowledgement has come back. The ring side sees the indication
+by the third ring cycle after the one in which ``rst_n`` falls, and the acknowledgement's way back
 through the core's synchronizer and the level's way out take at most five ``clk`` periods (5.8 ns),
 so operations are served again from the 16th ring cycle after the one in which ``rst_n`` falls. A
 reset that waits for the previous acknowledgement adds two ring cycles, so operations are then

@@ -86,7 +86,7 @@ no counters beside the chain itself, and cancelled entries and re-injected resul
 state.
 
 The plan expected the loop from a chain register along the column to an operand register to set the
-frequency. In the layout of release 1.1 it keeps +534.8 ps of slack at SS, and the paths that limit
+frequency. In the layout of release 1.3 it keeps +526.0 ps of slack at SS, and the paths that limit
 the clock are inside the units (see `Paths that limit the clock`_). The loop takes no timing exception, and
 the SDC groups it as path group ``bypass`` (chain and P1 registers to operand registers). Lanes
 never mix, so each lane has its own 32-bit bypass network in its own half of the column. Each lane
@@ -480,12 +480,16 @@ register gets a multicycle path.
 The worst setup slack of the group at SS is +534.8 ps on the final database of run r34 (release 1.1,
 after its ECO, extracted), from bit 29 of P1 to bit 29 of add a in lane 0. The report excerpt of run
 r33 in ``runs/`` shows the same path, and r34's report of it is line for line the same. On runs r21,
-r27 and r29 the group's worst slack was +384.6, +540.3 and +536.1 ps.
+r27 and r29 the group's worst slack was +384.6, +540.3 and +536.1 ps. In release 1.3 (run r40,
+commit 5ac1953) it is +526.0 ps (``r40_bypass_ss.txt``).
 
 Paths that limit the clock
 --------------------------
 
-In the layout the clock is limited inside the units, not by the bypass loop. The table groups the
+In the layout the clock is limited inside the units, not by the bypass loop. The table is from the
+layout of release 1.1. Release 1.3 was laid out again (run r40), and its worst setup path at SS is
+of the second class, ``lane[1].fma.e3_magnitude[56]`` to ``lane[1].fma.e4_sticky`` with +11.1 ps.
+We have not classified its other paths. The table groups the
 setup paths with less than 100 ps of slack into classes and adds the SRAM paths and the bypass group
 for comparison. Every figure is from sign-off's timing of run r34's final database (release 1.1,
 commit b901a37) in ``func`` at SS. The first two classes and the bypass group come from its path

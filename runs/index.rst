@@ -14,12 +14,21 @@ Area is standard-cell area without the SRAMs (4 x 702.2 um2).
 History
 =======
 
-The notes below follow the closing runs to the sign-off of release 1.1, newest first. Runs r11 and
-r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94 and r22 to r34 that of ae540ba.
+The notes below follow the closing runs to the sign-off of release 1.3, newest first. Runs r11 and
+r12 used the RTL of commit 70aba9e, r13 to r21 that of 0e62c94, r22 to r38 that of ae540ba and r40
+that of 2983c50.
 
 Closing runs
 ------------
 
+- Run r40 laid out the RTL of release 1.3 (commit 2983c50, the mended reset handshake with the
+  NaN change of 1.2) again from synthesis, with the shift-mode SDC of be99d6b, and closed in one ECO
+  round at +11.1 ps setup at SS and +5.2 ps hold at FF. ``make signoff THREADS=14`` at 5ac1953 on
+  that build ended ``SIGNOFF PASS veu_slice: 29 passed`` with ``--record``, our own checks passed,
+  and ``signoff run --release`` ended ``SIGNOFF PASS veu_slice: 30 passed``
+  (``r40_release_1_3.rst``, ``r40_signoff.txt``, ``r40_bypass_ss.txt``). Run r39, a rebuild of 1.1
+  and 1.2 at a6785e3 as the start of an ECO, was stopped in placement when the release went to a
+  new layout.
 - Run r38 repeated r37 on a new machine, at commit eed8d3f, in 3 h 28 min with the same figures
   at every stage, and then ran ``signoff run --release`` on that build for both configurations:
   ``SIGNOFF PASS veu_slice: 30 passed`` and ``SIGNOFF PASS veu_slice_eco: 31 passed``

@@ -36,3 +36,5 @@ r34,ae540ba,make signoff from a clean clone at b901a37 (every stage; the committ
 r35,ae540ba + eco/nan_fixed.patch,release 1.2 ECO on r34's final database (24 cells; whole-block reroute keeps other wires); its signoff passes (with --record),+12.0 (sign-off),0.0,+6.8 (FF),not run (ECO),0,50183 final,7549.1 final,r35_nan_fixed_eco.rst
 r37,ae540ba (+ eco/nan_fixed.patch for 1.2),make signoff from a clean clone at cc08be0 (1.1 every stage and the 1.2 ECO on its own final database); both signoffs pass with --record,+16.7 / +12.0 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 / 50183 final,7546.5 / 7549.1 final,r37_clean_release.rst
 r38,ae540ba (+ eco/nan_fixed.patch for 1.2),make signoff from a clean clone at eed8d3f on a new machine (as r37) then signoff --release for both; all four signoffs pass,+16.7 / +12.0 (sign-off),0.0,+6.8 (FF),0 (no extra iterations),0,50159 / 50183 final,7546.5 / 7549.1 final,r38_second_machine.rst
+r39,ae540ba (+ eco/nan_fixed.patch for 1.2),make signoff from a clean clone at a6785e3 as the start of a 1.3 ECO; stopped in placement after 7 min when 1.3 went to a new layout,not timed,not timed,not timed,not run,not run,not read,not read,r40_release_1_3.rst
+r40,2983c50,new layout of release 1.3 (every stage; SDC of be99d6b) then make signoff at 5ac1953 and signoff --release; both pass,+11.1 (sign-off),0.0,+5.2 (FF),0 (no extra iterations),0,49394 final,7458.1 final,r40_release_1_3.rst
